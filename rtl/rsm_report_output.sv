@@ -1,6 +1,7 @@
 module rsm_report_output (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_mode,
 
   // words from the reporter
   input  logic        word_valid_in,
@@ -153,10 +154,24 @@ module rsm_report_output (
     end
   end
 
+  // output reset
+  // a reset synchronizer of its own beside the pins, so that rpt_valid's
+  // reset gate is not driven across the band. It clears at once with the
+  // core reset and releases two cycles after it, while offered is still low,
+  // since a word is offered no earlier than the ninth cycle after reset
+  logic output_reset_n;
+
+  rsm_reset_sync u_output_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_reset_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(output_reset_n)
+  );
+
   // report word
   // rpt_valid has only the reset gate after its flop, and rpt_data an AND-OR
   // of the two registers
-  assign rpt_valid = offered & core_reset_n;
+  assign rpt_valid = offered & output_reset_n;
   always_comb begin
     for (int i = 0; i < 48; i++) begin
       out_word[i] = out_data[1][i] & select[i / 12] | out_data[0][i] & select_n[i / 12];

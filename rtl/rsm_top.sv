@@ -248,6 +248,7 @@ module rsm_top (
   rsm_report_output u_report_output (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_mode    (scan_mode),
     .word_valid_in(word_valid),
     .word_data_in (word_data),
     .word_credit  (word_credit),
