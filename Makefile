@@ -102,6 +102,15 @@ FINAL = 6_final
 
 views: $(addsuffix -views,$(PARTITIONS))
 
+# IR feed points of a partition for its sign-off configuration, where the
+# top's M7 straps (flow/rsm_top/pdn.tcl) cross the block's M6 straps
+IR_M7_rsm_tile = 40 10
+IR_M7_rsm_reporter = 20 5
+%-ir-sources:
+	DESIGN_ODB=$(call results,$*)/$(FINAL).odb \
+	IR_M7_PITCH=$(word 1,$(IR_M7_$*)) IR_M7_OFFSET=$(word 2,$(IR_M7_$*)) \
+	openroad -exit -no_init -log $(BUILD)/$*/ir_sources.log scripts/ir_sources.tcl
+
 # a small placement picture for the run records
 %-image:
 	DESIGN_ODB=$(call results,$*)/$(CHECKED).odb BOXES_FILE=$(BUILD)/$*/$(CHECKED).boxes \
