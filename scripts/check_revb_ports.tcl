@@ -18,12 +18,42 @@ if {![file exists $odb]} {
 }
 read_db $odb
 
-# the top's SDC takes both budgets from these variables
+# a database with a clock tree is timed with propagated clocks, from the tree's
+# mean arrival, and a routed one with extracted wires
+set clock_tree 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set clock_tree 1
+    break
+  }
+}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# the top's SDC takes both budgets from these variables; they are functional
+# budgets, so the SDC is read in func, where scan_mode holds every reset
+# synchronizer's test bypass off (the flow's own mode times the bypass too)
 set ::rsm_rec_budget $budget
 set ::rsm_rpt_budget $budget
+set ::SIGNOFF_MODE func
+set ::clock_tree_built $clock_tree
 read_sdc $::env(RSM_TOP_SDC)
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+puts "check_revb_ports: [file tail $odb], clock tree $clock_tree, routed $routed"
 
 set corner slow
 if {[info exists ::env(CORNERS)] && [lsearch -exact $::env(CORNERS) slow] < 0} {

@@ -13,3 +13,5 @@ foreach group [$::plan_block getGroups] {
 foreach region [$::plan_block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -32,3 +32,5 @@ odb::dbBlockage_create $::plan_block $dma_x1 $dma_y1 $dma_x2 $dma_y2
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $::plan_block [[$::plan_db getTech] findLayer $layer] $dma_x1 $dma_y1 $dma_x2 $dma_y2
 }
+
+source [file join [file dirname [info script]] scan_swap.tcl]

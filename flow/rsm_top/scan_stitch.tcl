@@ -1,0 +1,90 @@
+# scan chains by location, one for each clock domain
+# run once the band's groups are legal, so that a chain follows the final rows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_band 5.4
+
+# the pin that a port really drives or reads, past a port buffer if any
+proc scan_port_pin {block port_name} {
+  set port [$block findBTerm $port_name]
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$inst findITerm Y]
+      }
+      return [$inst findITerm A]
+    }
+  }
+  return $port
+}
+
+# flops by the clock port on their clock net; no clock buffer exists yet
+set members {core_clk {} cfg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock ""
+  foreach bterm [[[$inst findITerm CLK] getNet] getBTerms] {
+    set clock [$bterm getName]
+  }
+  if {![dict exists $members $clock]} {
+    utl::error FLW 962 "[$inst getName] is clocked from no clock port"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend members $clock [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+foreach {chain clock} {0 core_clk 1 cfg_clk} {
+  set flops [dict get $members $clock]
+  if {[llength $flops] < 2} {
+    utl::error FLW 963 "only [llength $flops] scan flops on $clock"
+  }
+
+  # bands of rows from the south, turning at the end of every band
+  set banded {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {int($y / $row_band)}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend banded [list $inst $band $key]
+  }
+  set order {}
+  foreach flop [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
+    lappend order [lindex $flop 0]
+  }
+
+  # a chain must not end on the first stage of a synchronizer
+  set last [lindex $order end]
+  if {[regexp {sync[^/.]*[/.]stage1} [$last getName]]} {
+    set order [lreplace $order end end]
+    set order [linsert $order end-1 $last]
+  }
+
+  # scan in, then each flop from the one before
+  set source_net [[scan_port_pin $block scan_in\[$chain\]] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $source_net
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set source_net [$output getNet]
+  }
+
+  # the RTL ties scan_out low: move the port to the last flop and drop the tie
+  # cell once it drives nothing
+  set out_pin [scan_port_pin $block scan_out\[$chain\]]
+  set tie_net [$out_pin getNet]
+  $out_pin disconnect
+  $out_pin connect $source_net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  utl::info FLW 964 "scan chain $chain ($clock): [llength $order] flops, ends at [[lindex $order end] getName]"
+}
