@@ -1,10 +1,15 @@
 # Insertion delay and skew of each clock at one level after its clock tree,
 # at the slow corner. Run in openroad with DESIGN_ODB, DESIGN_SDC,
-# SLOW_LIB_FILES and PLATFORM_DIR set. The figures have no limit of their
-# own, so the report fails only where there is nothing to measure.
-foreach variable {DESIGN_ODB DESIGN_SDC} {
-  if {![file exists $::env($variable)]} {
-    puts "clock_report: FAIL, no file $::env($variable)"
+# SLOW_LIB_FILES and PLATFORM_DIR set, and DESIGN_SPEF for a routed database.
+# The figures have no limit of their own, so the report fails only where
+# there is nothing to measure.
+set spef ""
+if {[info exists ::env(DESIGN_SPEF)]} {
+  set spef $::env(DESIGN_SPEF)
+}
+foreach file [list $::env(DESIGN_ODB) $::env(DESIGN_SDC) {*}$spef] {
+  if {![file exists $file]} {
+    puts "clock_report: FAIL, no file $file"
     exit 1
   }
 }
@@ -15,12 +20,18 @@ read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
 set block [ord::get_db_block]
 
-# The clock tree is estimated on M5, where it is routed, as the flow's own
-# clock tree step does.
+# Before routing the clock tree is estimated on M5, where it is routed, as
+# the flow's own clock tree step does.
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+  puts "clock_report: parasitics from $spef"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock_report: parasitics estimated from the placement"
+}
 
 set tree_buffers [llength [get_cells -quiet clkbuf*]]
 if {$tree_buffers == 0} {

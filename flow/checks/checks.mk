@@ -1,7 +1,7 @@
 # the project's own checks of targets that sign-off does not measure
 CHECKS_BUILD = build/checks
 
-.PHONY: check-four-state
+.PHONY: check-four-state check-channels-top check-flat-timing
 
 # threshold voltage share of one level, on the database that CHECKED names
 check-slvt-%:
@@ -17,11 +17,38 @@ check-four-state:
 check-scan-%:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(call results,$*)/$(CHECKED).odb --build $(CHECKS_BUILD)/scan_$*
 
-# insertion delay and skew of a level after its clock tree
+# insertion delay and skew of a level after its clock tree, with the flow's
+# extracted parasitics once the level is final
 CLOCKED = 4_cts
 check-clock-%:
 	mkdir -p $(CHECKS_BUILD)
 	DESIGN_ODB=$(call results,$*)/$(CLOCKED).odb DESIGN_SDC=constraints/$*.sdc \
+	DESIGN_SPEF=$(if $(filter 6_final,$(CLOCKED)),$(call results,$*)/6_final.spef) \
 	SLOW_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -exit -no_init -threads 2 -log $(CHECKS_BUILD)/$*_clock.log scripts/clock_report.tcl
+
+# cells, taps and macros over the core of a level
+check-utilization-%:
+	mkdir -p $(CHECKS_BUILD)
+	DESIGN_ODB=$(call results,$*)/$(CHECKED).odb \
+	openroad -exit -no_init -log $(CHECKS_BUILD)/$*_utilization.log scripts/utilization.tcl
+
+# widths of the top's channels between partitions
+check-channels-top:
+	mkdir -p $(CHECKS_BUILD)
+	DESIGN_ODB=$(call results,rsm_top)/$(CHECKED).odb \
+	openroad -exit -no_init -log $(CHECKS_BUILD)/rsm_top_channels.log scripts/top_channels.tcl
+
+# Flat timing of the top with the partitions' netlists and parasitics, one
+# corner a session. FLAT_STAGE and FLAT_TOP_STAGE name other databases than
+# the final ones, and FLAT_MODE the shift mode.
+FLAT_MODE = func
+FLAT_LIBRARIES_slow = SLOW_LIB_FILES
+FLAT_LIBRARIES_fast = FAST_LIB_FILES
+check-flat-timing-%:
+	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) VARIANT=$(VARIANT) \
+	FLAT_LIB_FILES=$(call orfs_variable,rsm_tile,$(FLAT_LIBRARIES_$*))' '$(call orfs_variable,rsm_reporter,$(FLAT_LIBRARIES_$*)) \
+	scripts/flat_timing $* $(FLAT_MODE)
+
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast

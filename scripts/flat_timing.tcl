@@ -1,0 +1,166 @@
+# Flat timing of rsm_top with the partitions' own netlists and parasitics, at
+# one corner. Run in sta from the project's root by scripts/flat_timing,
+# which sets the FLAT_ variables below.
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set failures {}
+set partitions {u_tile0 rsm_tile u_tile1 rsm_tile u_tile2 rsm_tile u_tile3 rsm_tile u_reporter rsm_reporter}
+
+# Nets without parasitics are timed as ideal wires. The few allowed are
+# nets that no routed wire can annotate, such as a port tied in the netlist.
+set max_unannotated 10
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "flat_timing: $message"
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# netlists
+foreach lib $::env(FLAT_LIB_FILES) {
+  read_liberty $lib
+}
+foreach level {rsm_tile rsm_reporter rsm_top} {
+  read_verilog $::env(FLAT_NETLIST_$level)
+}
+# a module that no netlist defines leaves the design unlinked
+if {[catch {link_design -no_black_boxes rsm_top} message] || [catch {get_cells u_*}]} {
+  puts "flat_timing: FAIL, rsm_top is not linked, see the warnings before this line"
+  exit 1
+}
+
+# Every leaf must be a library cell, and every partition a netlist of its
+# own, or its paths would go untimed.
+set leaves 0
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical]} {
+    continue
+  }
+  incr leaves
+  if {[get_property $inst liberty_cell] eq ""} {
+    lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
+  }
+}
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] cells are not linked to a library cell, first [lindex $unlinked 0]"
+}
+foreach {name module} $partitions {
+  set inst [get_cells -quiet $name]
+  if {$inst eq "" || ![get_property $inst is_hierarchical] || [get_property $inst ref_name] ne $module} {
+    fail "$name is not a netlist of $module"
+  }
+}
+puts "flat_timing: $leaves leaf cells"
+
+# Parasitics, the top's file first. A partition's file joins each of its port
+# nets to the top's network of that net, and reading the top's file after it
+# would replace the joined networks with the top's part alone.
+read_spef $::env(FLAT_SPEF_rsm_top)
+foreach {name module} $partitions {
+  read_spef -path $name $::env(FLAT_SPEF_$module)
+}
+
+# constraints
+# The top's SDC derates the partitions as instances, which in a flat netlist
+# are hierarchical and derate nothing. Their memories, which have typical
+# views only, take the partitions' 10% by library cell here.
+set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+set ::clock_tree_built 1
+read_sdc constraints/rsm_top.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
+
+# Annotation. A driver whose output has no load (a spare cell, a dummy load
+# of the clock tree) needs no parasitics and is not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  if {$section eq "" || ![regexp {^ (\S.*)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$section eq "unannotated" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2)} {
+    continue
+  }
+  lappend unannotated $name
+}
+puts "flat_timing: [llength $unannotated] drivers with loads are not or partly annotated (at most $max_unannotated)"
+if {[llength $unannotated] > $max_unannotated} {
+  fail "[llength $unannotated] drivers are not annotated, more than $max_unannotated, first [lindex $unannotated 0]"
+}
+set file [open $report.unannotated w]
+puts $file $annotation
+close $file
+
+# slack
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+puts [format "flat_timing: %s corner, %s mode, setup %s ps (TNS %s), hold %s ps (TNS %s)" \
+  $corner $::env(FLAT_MODE) [ps $setup] [ps $setup_tns] [ps $hold] [ps $hold_tns]]
+if {$setup < 0} {
+  fail "setup slack [ps $setup] ps"
+}
+if {$hold < 0} {
+  fail "hold slack [ps $hold] ps"
+}
+
+# worst paths, the check that binds at this corner first
+set checks {max min}
+if {$corner eq "fast"} {
+  set checks {min max}
+}
+set fields {slew cap input_pins fanout}
+report_checks -path_delay [lindex $checks 0] -format full_clock_expanded -fields $fields -digits 1
+report_checks -path_delay [lindex $checks 0] -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields $fields -digits 1 > $report
+report_checks -path_delay [lindex $checks 1] -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields $fields -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+# Clock arrival at the register and memory clock pins of each level, which
+# no level's own run sees across the boundary.
+puts [format "%-10s %-10s %7s %8s %8s %8s %8s" clock level pins "min ps" "mean ps" "max ps" "spread"]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    set level [lindex [split $name /] 0]
+    if {[lsearch -exact $partitions $level] < 0} {
+      set level rsm_top
+    }
+    dict lappend arrivals $level [get_property $pin arrival_max_rise]
+  }
+  dict for {level values} $arrivals {
+    set values [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    puts [format "%-10s %-10s %7d %8.1f %8.1f %8.1f %8.1f" [get_name $clock] $level [llength $values] \
+      $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+  }
+}
+
+if {[llength $failures]} {
+  puts "flat_timing: FAIL at the $corner corner, [llength $failures] findings"
+  exit 1
+}
+puts "flat_timing: PASS at the $corner corner"
