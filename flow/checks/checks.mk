@@ -52,3 +52,10 @@ check-flat-timing-%:
 	scripts/flat_timing $* $(FLAT_MODE)
 
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+# The whole sign-off: every level rebuilt to GDS, the sign-off command on
+# each, and the project's own checks on the final databases. It takes hours,
+# and a summary of every step ends it.
+.PHONY: signoff
+signoff:
+	scripts/signoff_steps
