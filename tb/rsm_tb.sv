@@ -143,9 +143,14 @@ module rsm_tb;
   string test_name = "workload";
   int seed = 1;
 
+  // a fault in the bulk records can repeat a million times, so only the first errors are shown
   function automatic void fail(input string message);
     errors++;
-    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors <= 1000) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end else if (errors == 1001) begin
+      $display("further errors are counted and not shown");
+    end
   endfunction
 
   // random numbers that do not depend on the simulator's seed
@@ -230,6 +235,7 @@ module rsm_tb;
   int number_end_cycle [0:MAX_NUMBERS-1];
   int numbers_used = 0;
   int numbers_open = 0;
+  int number_base = 0;
   int match_words [0:3];
   int end_words [0:3];
   int lane_mask = 0;
@@ -240,6 +246,7 @@ module rsm_tb;
     end
     numbers_used = 0;
     numbers_open = 0;
+    number_base = 0;
     for (int tile = 0; tile < 4; tile++) begin
       match_words[tile] = 0;
       end_words[tile] = 0;
@@ -273,7 +280,8 @@ module rsm_tb;
   function automatic void check_report(input logic [63:0] word, input int cycle);
     logic [1:0] kind = word[63:62];
     int tile = int'(word[61:60]);
-    int number = int'(word[59:28]);
+    logic [31:0] offset = word[59:28] - 32'(number_base);
+    int number = int'(offset);
     logic [11:0] value = word[11:0];
     logic [15:0] wanted;
     if (word[27:12] != 16'h0000) begin
@@ -283,12 +291,12 @@ module rsm_tb;
       fail($sformatf("report word %016h has kind %b", word, kind));
       return;
     end
-    if (word[59:28] >= 32'(numbers_used) || number_state[number] == RECORD_FREE) begin
+    if (offset >= 32'(numbers_used) || number_state[number] == RECORD_FREE) begin
       fail($sformatf("report word %016h for record %0d, which was never sent", word, word[59:28]));
       return;
     end
     if (number_state[number] == RECORD_DONE) begin
-      fail($sformatf("report word %016h for record %0d after its end word", word, number));
+      fail($sformatf("report word %016h for record %0d after its end word", word, word[59:28]));
       return;
     end
     if (number_tile[number] < 0) begin
@@ -317,6 +325,27 @@ module rsm_tb;
       number_state[number] = RECORD_DONE;
       number_end_cycle[number] = cycle;
       numbers_open--;
+    end
+  endfunction
+
+  // bulk records, with no lane enabled, are only counted and each must end once
+  localparam int BULK_RECORDS = 1 << 20;
+
+  bit bulk = 1'b0;
+  int bulk_accepted = 0;
+  int bulk_ended = 0;
+  bit bulk_seen [0:BULK_RECORDS-1];
+
+  function automatic void check_bulk_report(input logic [63:0] word);
+    logic [31:0] number = word[59:28];
+    if (word[63:62] != 2'b10 || word[27:0] != 28'd0) begin
+      fail($sformatf("report word %016h, expected an end word with count 0", word));
+    end else if (number >= 32'(bulk_accepted) || bulk_seen[number]) begin
+      fail($sformatf("end word %016h for record %0d, which was never sent or has already ended", word, number));
+    end else begin
+      bulk_seen[number] = 1'b1;
+      end_words[int'(word[61:60])]++;
+      bulk_ended++;
     end
   endfunction
 
@@ -377,17 +406,23 @@ module rsm_tb;
       end
 
       if (rpt_valid && rpt_ready) begin
-        check_report(rpt_data, core_cycle);
+        if (bulk) begin
+          check_bulk_report(rpt_data);
+        end else begin
+          check_report(rpt_data, core_cycle);
+        end
         report_count++;
       end
 
       if (rec_tvalid && rec_tready && core_rst_n && !reset_event) begin
         beats_accepted++;
         bytes_accepted += longint'($countones(rec_tkeep));
-        if (!source_discard && record_first_beat[record_of_beat[source_beat]] == source_beat) begin
+        if (bulk) begin
+          bulk_accepted++;
+        end else if (!source_discard && record_first_beat[record_of_beat[source_beat]] == source_beat) begin
           register_record(record_of_beat[source_beat], core_cycle);
         end
-        if (beat_memory[source_beat][79:76] == FLAG_MARK && mark_count < 16) begin
+        if (!bulk && beat_memory[source_beat][79:76] == FLAG_MARK && mark_count < 16) begin
           mark_cycle[mark_count] = core_cycle;
           mark_number[mark_count] = numbers_used - 1;
           mark_bytes[mark_count] = bytes_accepted;
@@ -713,7 +748,7 @@ module rsm_tb;
 
   task automatic check_counters();
     logic [31:0] value;
-    read_expect(RECORDS, 32'(numbers_used), 32'hFFFF_FFFF, OKAY);
+    read_expect(RECORDS, 32'(number_base + numbers_used), 32'hFFFF_FFFF, OKAY);
     for (int tile = 0; tile < 4; tile++) begin
       read_expect(REPORTER + 20'(8 * tile), 32'(match_words[tile]), 32'hFFFF_FFFF, OKAY);
       read_expect(REPORTER + 20'(8 * tile + 4), 32'(end_words[tile]), 32'hFFFF_FFFF, OKAY);
@@ -937,6 +972,10 @@ module rsm_tb;
         fail($sformatf("group of case records %0d to %0d reached tiles %b, expected all four",
                        first + 4 * group, first + 4 * group + 3, 4'(tiles)));
       end
+    end
+    if (measure) begin
+      $display("delay of a record alone beyond its bytes and stalls, tiles 0 to 3: %0d %0d %0d %0d cycles",
+               alone_delay[0], alone_delay[1], alone_delay[2], alone_delay[3]);
     end
   endtask
 
@@ -1579,10 +1618,65 @@ module rsm_tb;
     check_counters();
   endtask
 
+  // Record numbers set bit 20 only after a million records, and each record takes
+  // two cycles of the record bus at the least, its header beat and its own beat.
+  // This run takes about 2.6 ms of simulated time, far longer than the others, so
+  // it is started by hand and is not among the sign-off runs.
+  task automatic test_numbers();
+    int sent = 0;
+    int waited = 0;
+    load_case("framing");
+    load_rules("w");
+
+    // empty records with every lane disabled
+    foreach (bulk_seen[number]) begin
+      bulk_seen[number] = 1'b0;
+    end
+    write_register(CTRL, 32'h1);
+    bulk = 1'b1;
+    core_drive_point();
+    rec_tdata = '0;
+    rec_tkeep = '0;
+    rec_tlast = 1'b1;
+    rec_tvalid = 1'b1;
+    while (sent < BULK_RECORDS) begin
+      @(posedge core_clk);
+      sent += int'(rec_tready);
+    end
+    core_drive_point();
+    rec_tvalid = 1'b0;
+    rec_tlast = 1'b0;
+    while (bulk_ended < BULK_RECORDS && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (bulk_ended != BULK_RECORDS || bulk_accepted != BULK_RECORDS) begin
+      fail($sformatf("%0d empty records accepted and %0d ended, expected %0d", bulk_accepted, bulk_ended, BULK_RECORDS));
+    end
+    repeat (40) @(posedge core_clk);
+    bulk = 1'b0;
+    number_base = BULK_RECORDS;
+    $display("%0d empty records ended at %0.1f ns", bulk_ended, $realtime);
+
+    // records numbered from 2^20, with the words held in both output registers
+    start_block(3);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    send_records(0, record_total - 1, 20);
+    ready_mode = READY_HIGH;
+    drain(4000);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
-    #(2_000_000.0);
-    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    string name;
+    real limit = 2_000_000.0;
+    if ($value$plusargs("test=%s", name) && name == "numbers") begin
+      limit = 4_000_000.0;
+    end
+    #(limit);
+    fail($sformatf("watchdog: the run did not finish in %0.0f ms of simulated time", limit / 1.0e6));
     $display("  %0d marks, %0d beats accepted, input blocked for %0d cycles, %0d records open, %0d report words", mark_count,
              beats_accepted, input_blocked_cycles, numbers_open, report_count);
     $display("BENCH FAIL");
@@ -1617,6 +1711,7 @@ module rsm_tb;
       "dedup": test_dedup();
       "align": test_align();
       "random": test_random();
+      "numbers": test_numbers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
