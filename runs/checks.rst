@@ -1,7 +1,37 @@
-Project checks, first runs
-==========================
+Project checks
+==============
 
-The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, and the clock insertion delay and skew at each level. Each was first run on the databases present at the time, which were the placed partitions and top (``3_6_place_repair_timing``) and the partitions' first clock trees (``4_cts``).
+The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, the clock insertion delay and skew at each level, the utilization of each partition, the width of the top's channels, and flat timing of the top with the partitions' own netlists and parasitics. The first four were first run on the placed partitions and top (``3_6_place_repair_timing``) and on the partitions' first clock trees (``4_cts``). The last three were written for the final databases and have so far run on the partitions' global-routing databases (``5_1_grt``) and the placed top, since no level is routed yet. ``make signoff`` runs every one of them on the final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - limit
+   * - SLVT share
+     - ``check-slvt-BLOCK``
+     - at most 35% of cells
+   * - four-state simulation
+     - ``check-four-state``
+     - no control output unknown after reset
+   * - scan shift simulation
+     - ``check-scan-BLOCK``
+     - every bit through every chain
+   * - clock report
+     - ``check-clock-BLOCK``
+     - none, figures only
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - tile 52%, reporter 54%, within 3 points as at placement
+   * - channels
+     - ``check-channels-top``
+     - plain channels at most 12 um
+   * - flat timing
+     - ``check-flat-timing-slow``, ``check-flat-timing-fast``
+     - no negative setup or hold slack, at most 10 drivers with loads left without parasitics
+
+CHECKED names the database of the first six (``CHECKED=6_final`` for the final one), and CLOCKED that of the clock report, which reads the flow's ``6_final.spef`` once it is final and otherwise estimates the wires from the placement. The runs so far:
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +101,51 @@ The project's own checks cover the targets that sign-off does not measure: the S
      - tile ``4_cts``
      - 348.6 ps mean insertion, 66.0 ps register skew
      - 39 s
+   * - SLVT share
+     - ``check-slvt-BLOCK``
+     - tile and reporter ``5_1_grt``
+     - 8.2% of 45,205 cells and 4.1% of 21,489 cells, pass
+     - 1 s
+   * - SLVT share
+     - ``check-slvt-BLOCK``
+     - top ``3_place`` with its chains
+     - 0.0% of 7,380 cells, pass
+     - 1 s
+   * - clock report
+     - ``check-clock-BLOCK``
+     - reporter ``5_1_grt``
+     - 291.9 ps mean insertion, 26.9 ps register skew
+     - 29 s
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - tile ``5_1_grt``
+     - 54.6% against 52%, pass
+     - 2 s
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - reporter ``5_1_grt``
+     - 59.2% against 54%, fail
+     - 1 s
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - placed top
+     - 66.2% of the full rectangle, no target
+     - 1 s
+   * - channels
+     - ``check-channels-top``
+     - placed top
+     - widest plain channel 12.000 um, pass
+     - 1 s
+   * - flat timing
+     - ``check-flat-timing-slow``
+     - partitions ``5_1_grt``, placed top, estimated wires
+     - setup -3,828 ps, hold -4,227 ps, fail
+     - 252 s
+   * - flat timing
+     - ``check-flat-timing-fast``
+     - partitions ``5_1_grt``, placed top, estimated wires
+     - setup -2,897 ps, hold -3,421 ps, fail
+     - 242 s
 
 The SLVT share counts every standard cell except taps, fillers and decaps, by the flavour at the end of its name. The four-state simulation starts ``rsm_top`` with every register unknown, holds both resets for 16 ``cfg_clk`` cycles with the inputs idle, and then requires ``rec_tready``, ``rpt_valid``, the AXI4-Lite ready and valid outputs and both response codes to be 0 or 1 in every ``core_clk`` cycle from four ``cfg_clk`` cycles after the release. The scan shift simulation writes the partition's netlist, traces both chains back from ``scan_out`` for their lengths and inversions, and shifts a pseudo-random pattern 100 bits longer than each chain through it in Verilator, with ``scan_en`` high and the reset off. The scan flops have only an inverted output, so a chain of an odd number of flops inverts:
 
@@ -91,6 +166,52 @@ The clock report gives the late arrival at the clock pins of registers and of ma
    clock_report: rsm_reporter, 337 clock tree buffers
 
 In the tile's latest ``4_cts`` database, from a new placement, registers arrive between 326.9 and 392.9 ps and the eight memories between 336.9 and 436.9 ps (405.5 ps mean), so the latest memory is clocked 88 ps after the mean register. A copy of an earlier ``4_cts`` of the tile, taken while its clock tree was being reworked, read 349.4 ps mean insertion and 82.9 ps of register skew.
+
+Flat timing
+-----------
+
+The top's SDC times the partitions through their timing views, so no sign-off run sees a path across a partition boundary with both sides' own cells and wires, nor the arrival of the top's clock at each partition's registers. ``scripts/flat_timing`` links ``rsm_top`` from the top's netlist and the partitions' netlists (``6_final.v``, each partition's module used for all its copies) with the kit's Liberty of one corner and the memories' Liberty, and no timing view of a partition. Each copy gets its partition's SPEF by ``read_spef -path``. The top's SDC is read in the func mode with ``clock_tree_built`` set and the clocks propagated, and one corner runs in each OpenSTA session on two threads. Where the flow has not written ``6_final.v`` and ``6_final.spef``, both are written from the level's database by ``scripts/write_parasitics.tcl``, extracted from the routed wires as the flow's final report does, or estimated from the placement for an unrouted database (``FLAT_STAGE`` and ``FLAT_TOP_STAGE`` name such a database).
+
+The order in which the SPEF files are read matters. A partition's file adds the wires of each port net to the network of the top's net that it joins, while reading the top's file replaces any network that a net already has. With the partitions read first and the top last, 4,156 drivers were left unannotated or partly annotated, among them every partition output and the loads of every partition input (the top's part of the net was kept and the partition's part dropped). With the top's file first, none of the drivers that have loads is left unannotated. Drivers without a load (spare cells, the clock tree's dummy loads) are not counted.
+
+The top's SDC derates the partitions as whole instances. In a flat netlist those are hierarchical instances, which derate no cell, so the run gives the memories the 10% of the partitions' own SDC by library cell. Cells in the partitions otherwise take the top's 5%.
+
+The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which has no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
+
+.. code-block:: text
+
+   flat_timing: 209668 leaf cells
+   flat_timing: 0 drivers with loads are not or partly annotated (at most 10)
+   flat_timing: slow corner, func mode, setup -3828.2 ps (TNS -20380635.8), hold -4226.8 ps (TNS -27115331.4)
+   clock      level         pins   min ps  mean ps   max ps   spread
+   core_clk   rsm_top       1606   2467.1   4631.8   6003.7   3536.7
+   core_clk   u_reporter    2761   7579.2   7604.1   7644.0     64.7
+   core_clk   u_tile0       6835   5460.2   5489.8   5586.8    126.6
+   core_clk   u_tile3       6835   7507.6   7539.4   7639.0    131.4
+
+Each session took about four minutes and 2.9 GB. These figures say nothing about the design until the top has its clock tree, and the run has not yet been made on final databases.
+
+Utilization and channels
+------------------------
+
+``scripts/utilization.tcl`` counts standard cells, taps and macros over the core, as the placement check does, but leaves out fillers and decaps, which the flow adds after routing. The tile's global-routing database reads 54.6% and the reporter's 59.2% (2,733 um2 of cells, 57 of taps and 2,996 of macros on a core of 9,779 um2), so the reporter misses its target by more than the tolerance, as the clock tree and hold buffers grew it from 55.9% at placement. The top has no target, and its figure is taken over the full rectangle of the die.
+
+The floorplan step of the top (its ``plan.tcl``) already stops when the channel beside the reporter or the one north of tile 3 is outside 0 to 12 um. ``scripts/top_channels.tcl`` checks the built database instead. It finds every pair of partitions that face each other with no third partition between them, and holds each gap to 12 um, except the band between tiles 2 and 1, which holds the top's own logic. On the placed top:
+
+.. code-block:: text
+
+   from         to           direction   width um  kind
+   u_tile1      u_reporter   east          11.988  plain channel
+   u_tile1      u_tile0      north         12.000  plain channel
+   u_tile2      u_tile1      north         36.000  band
+   u_tile2      u_tile3      east           0.036  abutted
+   u_tile3      u_reporter   north         11.964  plain channel
+   top_channels: PASS, every plain channel at most 12.0 um
+
+Sign-off run
+------------
+
+``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS (``rsm_tile-final``, ``rsm_reporter-final``), writes their views, builds the top through its ``final-top`` target, runs ``signoff run signoff/LEVEL.toml`` for each level with its own folder under ``build/signoff/``, and then every check above on the final databases: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, and the revision B port check on the top's final database. A step whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time ends the run. It has been run once with stand-ins for ``make`` and ``signoff`` to check the order and the summary, and not for real, which takes hours.
 
 Failures
 --------
@@ -124,8 +245,31 @@ Each check was run once on a bad input and once where it could not run:
    * - clock report
      - placed tile, before its clock tree
      - no clock tree buffers, fail
+   * - utilization
+     - missing database
+     - fail
+   * - channels
+     - copy of the placed top with ``u_reporter`` moved 2 um north
+     - channel north of tile 3 13.964 um, fail
+   * - channels
+     - missing database
+     - fail
+   * - flat timing
+     - reporter netlist replaced by an empty module
+     - ``rsm_reporter`` not found for ``u_reporter``, not linked, fail
+   * - flat timing
+     - reporter SPEF cut down to one net
+     - 22,217 drivers not annotated, fail
+   * - flat timing
+     - reporter SPEF cut off before its first net, which is no valid SPEF
+     - OpenSTA syntax error, fail
+   * - flat timing
+     - no top ``6_final.odb``
+     - fail
 
 Not checked
 -----------
 
-The top's chains are not stitched and the top has no clock tree, so neither the scan shift simulation nor the clock report has been run at the top. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes.
+No level is routed, so no check has run on a final database, and ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
+
+The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules), so ``make signoff`` fails that step until the simulation reads the partitions' netlists. The top has no clock tree, so the clock report has not been run at the top. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
