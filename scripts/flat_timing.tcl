@@ -6,8 +6,9 @@ set report $::env(FLAT_REPORT)
 set failures {}
 set partitions {u_tile0 rsm_tile u_tile1 rsm_tile u_tile2 rsm_tile u_tile3 rsm_tile u_reporter rsm_reporter}
 
-# Nets without parasitics are timed as ideal wires. The few allowed are
-# nets that no routed wire can annotate, such as a port tied in the netlist.
+# A driver with loads but no parasitics is timed with its pin loads alone.
+# A few are allowed for nets without a routed wire, such as a port tied in
+# a netlist, though the first runs left none.
 set max_unannotated 10
 
 proc fail {message} {
@@ -93,7 +94,7 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$section eq "unannotated" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2)} {
+  if {$section eq "unannotated" && ($net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2)} {
     continue
   }
   lappend unannotated $name
@@ -138,13 +139,19 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 puts [format "%-10s %-10s %7s %8s %8s %8s %8s" clock level pins "min ps" "mean ps" "max ps" "spread"]
 foreach clock [all_clocks] {
   set arrivals {}
+  set unclocked {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
     set level [lindex [split $name /] 0]
     if {[lsearch -exact $partitions $level] < 0} {
       set level rsm_top
     }
-    dict lappend arrivals $level [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      dict lappend arrivals $level $arrival
+    } else {
+      dict lappend unclocked $level $name
+    }
   }
   dict for {level values} $arrivals {
     set values [lsort -real $values]
@@ -156,6 +163,9 @@ foreach clock [all_clocks] {
     set high [lindex $values end]
     puts [format "%-10s %-10s %7d %8.1f %8.1f %8.1f %8.1f" [get_name $clock] $level [llength $values] \
       $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+  }
+  dict for {level names} $unclocked {
+    puts "flat_timing: [llength $names] clock pins of $level get no [get_name $clock] edge, first [lindex $names 0]"
   }
 }
 

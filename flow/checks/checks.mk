@@ -13,9 +13,12 @@ check-slvt-%:
 check-four-state:
 	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/four_state_sim
 
-# a pattern through both scan chains of a partition's netlist, in Verilator
+# A pattern through both scan chains of a partition's netlist, in Verilator.
+# A final database holds fillers and decaps, which have no model, so the
+# flow's final netlist without them is simulated.
 check-scan-%:
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(call results,$*)/$(CHECKED).odb --build $(CHECKS_BUILD)/scan_$*
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(call results,$*)/$(CHECKED).odb --build $(CHECKS_BUILD)/scan_$* \
+	  $(if $(filter 6_final,$(CHECKED)),--netlist $(call results,$*)/6_final.v)
 
 # insertion delay and skew of a level after its clock tree, with the flow's
 # extracted parasitics once the level is final
