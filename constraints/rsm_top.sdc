@@ -51,12 +51,13 @@ if {$mode eq "func"} {
 }
 
 # on-chip variation
+# the partitions take the same 5% as the top's cells: each has a slow, fast and
+# typical view, and every partition port is a flop next to its pin, so the arcs of
+# those views run through the partition's clock tree, port flops and pin legs of
+# kit cells and never through a memory, whose typical-only models the partitions
+# derate by 10% inside
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the partitions' timing views rest on typical-only memory models, so they take the
-# 10% derate of such views
-set_timing_derate -cell_delay -early 0.90 [get_cells {u_tile0 u_tile1 u_tile2 u_tile3 u_reporter}]
-set_timing_derate -cell_delay -late 1.10 [get_cells {u_tile0 u_tile1 u_tile2 u_tile3 u_reporter}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -79,18 +80,22 @@ set axil_in [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] ax
 set axil_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}]
 
 # scan
-set scan_in [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# chain 1 is the top's cfg_clk chain, so its ports are timed to cfg_clk; the
+# enable and every other chain are on core_clk
+set scan_in [get_ports {scan_en scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set scan_out [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set cfg_scan_in [get_ports {scan_in[1]}]
+set cfg_scan_out [get_ports {scan_out[1]}]
 
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max 2500 [concat $rec_in $rpt_in $scan_in]
   set_input_delay {*}$core_outside -min 0 [concat $rec_in $rpt_in $scan_in]
   set_output_delay {*}$core_outside -max 2500 [concat $rec_out $rpt_out $scan_out]
   set_output_delay {*}$core_outside -min 0 [concat $rec_out $rpt_out $scan_out]
-  set_input_delay {*}$cfg_outside -max 2500 $axil_in
-  set_input_delay {*}$cfg_outside -min 0 $axil_in
-  set_output_delay {*}$cfg_outside -max 2500 $axil_out
-  set_output_delay {*}$cfg_outside -min 0 $axil_out
+  set_input_delay {*}$cfg_outside -max 2500 [concat $axil_in $cfg_scan_in]
+  set_input_delay {*}$cfg_outside -min 0 [concat $axil_in $cfg_scan_in]
+  set_output_delay {*}$cfg_outside -max 2500 [concat $axil_out $cfg_scan_out]
+  set_output_delay {*}$cfg_outside -min 0 [concat $axil_out $cfg_scan_out]
 } else {
   set_input_delay {*}$core_outside -max $rec_budget $rec_in
   set_input_delay {*}$core_outside -min 0 $rec_in
@@ -113,6 +118,19 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -min 0 $scan_in
   set_output_delay {*}$core_outside -max 500 $scan_out
   set_output_delay {*}$core_outside -min 0 $scan_out
+  set_input_delay {*}$cfg_outside -max 500 $cfg_scan_in
+  set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+  set_output_delay {*}$cfg_outside -max 500 $cfg_scan_out
+  set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+}
+
+# scan enable in the flow's own mode
+# scan_en is held by case analysis in func and runs at 10 ns in shift, so no
+# sign-off mode times its setup in one 1,250 ps cycle; the flow leaves it free
+# for hold repair and drops its setup check, so that repair does not chase its
+# fanout to every scan flop of both clocks and to the partitions' pins
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # clock crossings

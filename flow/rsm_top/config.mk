@@ -95,10 +95,38 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {3500 300}
 # with the regions emptied), so it is left out at this level
 export ENABLE_DPO = 0
 
+# clock tree
+# cts_pre.tcl splits core_clk at its pin into the registers' branch, which the
+# tree builder takes with cfg_clk, and the partitions' legs of repeaters;
+# cts_post.tcl delays the early branches by the partitions' internal insertion,
+# read from their timing models, and repairs timing at both corners
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RSM_TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(RSM_TOP_FLOW)/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -clk_nets {clknet_clkroot_registers cfg_clk} \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export TNS_END_PERCENT = 100
+# 10 ps covers the step from placement estimates to routed wires; at 15 ps
+# nearly every scan chain link took a hold buffer
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+# the partitions' layouts are merged into the top's; a partition without its
+# final layout is left empty in the top's GDS, which sign-off's layout checks
+# then show. M8 and M9 get their resistance before the flow's own drop analysis
+export PRE_FINAL_REPORT_TCL = $(RSM_TOP_FLOW)/final_layers.tcl
+ifneq ($(FLOW_VARIANT),ci)
+RSM_PARTITION_GDS = $(foreach block,rsm_tile rsm_reporter,$(RSM_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/6_final.gds)
+export ADDITIONAL_GDS = $(wildcard $(RSM_PARTITION_GDS))
+RSM_MISSING_GDS = $(foreach block,rsm_tile rsm_reporter,$(if $(wildcard $(RSM_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/6_final.gds),,$(block)))
+export GDS_ALLOW_EMPTY = $(subst $() ,|,$(strip fake.* $(RSM_MISSING_GDS)))
+endif
 
 export NUM_CORES ?= 4

@@ -3,9 +3,10 @@
 
 RSM_TOP_RESULTS = $(call results,rsm_top)
 RSM_TOP_PLACED = $(RSM_TOP_RESULTS)/3_6_place_repair_timing.odb
+RSM_TOP_FINAL = $(RSM_TOP_RESULTS)/6_final.odb
 RSM_TOP_VIEWS = $(BUILD)/rsm_tile/views/rsm_tile.lef $(BUILD)/rsm_reporter/views/rsm_reporter.lef
 
-.PHONY: place-top early-top check-revb-top
+.PHONY: place-top cts-top grt-top route-top final-top early-top check-revb-top clock-balance-top
 
 $(BUILD)/rsm_tile/views/rsm_tile.lef:
 	$(MAKE) rsm_tile-views
@@ -18,10 +19,58 @@ $(BUILD)/rsm_reporter/views/rsm_reporter.lef:
 place-top: $(RSM_TOP_VIEWS)
 	$(call orfs,rsm_top) place place_repair_timing
 
+# clock tree with the partitions balanced, then global and detailed routing,
+# fill, the final database and its GDS; each stage restarts from the last one
+# that is up to date
+cts-top: $(RSM_TOP_VIEWS)
+	$(call orfs,rsm_top) cts
+
+grt-top: $(RSM_TOP_VIEWS)
+	$(call orfs,rsm_top) grt
+
+route-top: $(RSM_TOP_VIEWS)
+	$(call orfs,rsm_top) route
+
+final-top: $(RSM_TOP_VIEWS)
+	$(call orfs,rsm_top) finish
+
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
 
-# rec_ and rpt_ port paths at the revision B budget
-check-revb-top: place-top
-	RSM_REVB_ODB=$(CURDIR)/$(RSM_TOP_PLACED) \
+# rec_ and rpt_ port paths at the revision B budget, on the placed database
+# unless REVB_ODB names another (make check-revb-top REVB_ODB=$(RSM_TOP_FINAL))
+REVB_ODB = $(RSM_TOP_PLACED)
+check-revb-top:
+	RSM_REVB_ODB=$(abspath $(REVB_ODB)) \
 	$(call orfs,rsm_top) run RUN_SCRIPT=$(CURDIR)/scripts/check_revb_ports.tcl RUN_LOG_NAME_STEM=check_revb_ports
+
+# the top's register arrival against each partition's own registers, one
+# corner a session (make clock-balance-top BALANCE_ODB=...)
+BALANCE_ODB = $(RSM_TOP_RESULTS)/4_cts.odb
+clock-balance-top:
+	for corner in slow fast; do \
+	  RSM_BALANCE_ODB=$(abspath $(BALANCE_ODB)) RSM_BALANCE_CORNER=$$corner \
+	  $(call orfs,rsm_top) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/rsm_top/clock_balance_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_balance_$$corner || exit 1; \
+	done
+
+# the drop analysis's feed points under the assumed bumps, from the power grid
+bump-sources-top:
+	RSM_BUMP_ODB=$(RSM_TOP_RESULTS)/2_floorplan.odb RSM_BUMP_TOML=signoff/rsm_top.bumps.toml \
+	openroad -exit -no_init -log $(BUILD)/rsm_top/bump_sources.log flow/rsm_top/bump_sources.tcl
+
+# partition views from their global-routed databases, for a top run before the
+# routed views exist (make place-top RSM_TILE_VIEWS=$(CLOCKED_VIEWS) ...)
+CLOCKED_VIEWS = $(BUILD)/rsm_top/clocked_views
+CLOCKED_SOURCE = 5_1_grt
+clocked-views-top:
+	for block in rsm_tile rsm_reporter; do \
+	  for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner VIEWS_WITHOUT_DRIVER=1 \
+	    VIEW_LIB_FILES="$$($(call orfs,$$block) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    DESIGN_ODB=$(BUILD)/$$block/results/asap7/$$block/$(VARIANT)/$(CLOCKED_SOURCE).odb \
+	    DESIGN_SDC=constraints/$$block.sdc VIEW_DIR=$(CLOCKED_VIEWS) \
+	    openroad -exit -no_init -log $(CLOCKED_VIEWS)_$${block}_$$corner.log flow/rsm_top/clocked_views.tcl || exit 1; \
+	  done; \
+	done
