@@ -136,6 +136,26 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - placed top
      - widest plain channel 12.000 um, pass
      - 1 s
+   * - SLVT share
+     - ``check-slvt-BLOCK``
+     - reporter ``6_final``
+     - 4.1% of 21,489 cells, pass
+     - 2 s
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - reporter ``6_final``
+     - 59.2% against 54%, fail
+     - 2 s
+   * - scan shift simulation
+     - ``check-scan-BLOCK``
+     - reporter ``6_final``
+     - chains of 1,375 and 1,374 flops, pass
+     - 46 s
+   * - clock report
+     - ``check-clock-BLOCK``
+     - reporter ``6_final`` with its SPEF
+     - 268.9 ps mean insertion, 24.5 ps register skew
+     - 27 s
    * - flat timing
      - ``check-flat-timing-slow``
      - partitions ``5_1_grt``, placed top, estimated wires
@@ -167,6 +187,8 @@ The clock report gives the late arrival at the clock pins of registers and of ma
 
 In the tile's latest ``4_cts`` database, from a new placement, registers arrive between 326.9 and 392.9 ps and the eight memories between 336.9 and 436.9 ps (405.5 ps mean), so the latest memory is clocked 88 ps after the mean register. A copy of an earlier ``4_cts`` of the tile, taken while its clock tree was being reworked, read 349.4 ps mean insertion and 82.9 ps of register skew.
 
+The reporter's final database is the first routed one. With the flow's extracted SPEF its registers are clocked between 255.0 and 279.5 ps and its twelve memories between 216.8 and 304.8 ps, so the latest memory is clocked 36 ps after the registers' mean and the earliest 52 ps before it. Its utilization stays at 59.2%, since fillers and decaps are not counted. The final database holds fillers and decaps, which have no simulation model, so the scan shift simulation of a final database traces the chains in the database and simulates the flow's ``6_final.v``, which leaves them out.
+
 Flat timing
 -----------
 
@@ -175,6 +197,10 @@ The top's SDC times the partitions through their timing views, so no sign-off ru
 The order in which the SPEF files are read matters. A partition's file adds the wires of each port net to the network of the top's net that it joins, while reading the top's file replaces any network that a net already has. With the partitions read first and the top last, 4,156 drivers were left unannotated or partly annotated, among them every partition output and the loads of every partition input (the top's part of the net was kept and the partition's part dropped). With the top's file first, none of the drivers that have loads is left unannotated. Drivers without a load (spare cells, the clock tree's dummy loads) are not counted.
 
 The top's SDC derates the partitions as whole instances. In a flat netlist those are hierarchical instances, which derate no cell, so the run gives the memories the 10% of the partitions' own SDC by library cell. Cells in the partitions otherwise take the top's 5%.
+
+In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
+
+The reporter's final netlist and SPEF, as the flow writes them, were read in place of its global-routing files in a second pair of runs. Every driver with loads was annotated there too, and the figures moved by no more than 16 ps, since the top's clock still decides them.
 
 The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which has no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
 

@@ -76,6 +76,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave every lane register untimed in the shift
+# mode. There scan_en is held at the scan flops' own pins instead.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+}
+
 # Annotation. A driver whose output has no load (a spare cell, a dummy load
 # of the clock tree) needs no parasitics and is not counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
