@@ -200,7 +200,7 @@ The top's SDC derates the partitions as whole instances. In a flat netlist those
 
 In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
 
-The reporter's final netlist and SPEF, as the flow writes them, were read in place of its global-routing files in a second pair of runs. Every driver with loads was annotated there too, and the figures moved by no more than 16 ps, since the top's clock still decides them.
+The reporter's final netlist and SPEF, as the flow writes them, were read in place of its global-routing files in a further slow-corner run and in the shift run. Every driver with loads was annotated there too, and the slow corner's setup and hold moved by 16 ps (to -3,812 and -4,211 ps), since the top's clock still decides them.
 
 The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which has no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
 
