@@ -196,7 +196,7 @@ The top's SDC times the partitions through their timing views, so no sign-off ru
 
 The order in which the SPEF files are read matters. A partition's file adds the wires of each port net to the network of the top's net that it joins, while reading the top's file replaces any network that a net already has. With the partitions read first and the top last, 4,156 drivers were left unannotated or partly annotated, among them every partition output and the loads of every partition input (the top's part of the net was kept and the partition's part dropped). With the top's file first, none of the drivers that have loads is left unannotated. Drivers without a load (spare cells, the clock tree's dummy loads) are not counted.
 
-The top's SDC derates the partitions as whole instances. In a flat netlist those are hierarchical instances, which derate no cell, so the run gives the memories the 10% of the partitions' own SDC by library cell. Cells in the partitions otherwise take the top's 5%.
+The top's SDC derates every cell by 5%, since no arc of the partitions' timing views runs through a memory. In the flat netlist the memories are cells of the design, so the run gives them the 10% of the partitions' own SDC by library cell. The runs below were made while the top's SDC still derated the partitions by 10% as whole instances, which in a flat netlist are hierarchical and derate no cell, so the same 5% and 10% applied.
 
 In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
 

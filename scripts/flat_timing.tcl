@@ -66,9 +66,9 @@ foreach {name module} $partitions {
 }
 
 # constraints
-# The top's SDC derates the partitions as instances, which in a flat netlist
-# are hierarchical and derate nothing. Their memories, which have typical
-# views only, take the partitions' 10% by library cell here.
+# The top's SDC derates every cell by 5%, since no arc of the partitions'
+# views runs through a memory. In the flat netlist the memories, which have
+# typical views only, take the partitions' 10% by library cell here.
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/rsm_top.sdc
