@@ -29,12 +29,12 @@ Testbench
 
 ``tb/rsm_tb.sv`` is built with ``verilator --binary --timing``. It drives ``rsm_top`` only through its ports and loads the rules of each run by broadcast writes, since table contents are undefined after power-up. Every input, resets included, changes at the falling edge of its own clock and every output is read at the rising edge, so that no flop sees an input change at its own edge in Verilator or in a zero-delay netlist run. The scan inputs are held at 0.
 
-The scoreboard groups report words by record number. Each record must give exactly its expected IDs, once each and in first-met order, then one end word with the right count, all from the same tile. Words of different records may interleave. At the ports the testbench also checks that a report word holds until it is taken, that ``rec_tready``, ``rpt_valid`` and the AXI4-Lite ready outputs are low in reset and fall with the reset pin rather than through its synchronizer, and that no AXI4-Lite response comes without a transaction. Every run ends by reading and comparing the reporter's word counts, ``RECORDS`` and ``QUEUE_LEVELS``. A watchdog stops a run after 2 ms of simulated time.
+The scoreboard groups report words by record number. Each record must give exactly its expected IDs, once each and in first-met order, then one end word with the right count, all from the same tile. Words of different records may interleave. At the ports the testbench also checks that a report word holds until it is taken, that ``rec_tready``, ``rpt_valid`` and the AXI4-Lite ready outputs are low in reset and fall with the reset pin rather than through its synchronizer, and that no AXI4-Lite response comes without a transaction. Every run ends by reading and comparing the reporter's word counts, ``RECORDS`` and ``QUEUE_LEVELS``. A watchdog stops a run after 2 ms of simulated time (4 ms in the numbers run).
 
 Runs
 ----
 
-The twelve runs are selected by plusargs. All twelve passed in ``signoff run signoff/rsm_top.toml --only bench`` on the RTL and testbench of commit 0573ed2.
+The twelve sign-off runs are selected by plusargs. All twelve passed in ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit 5d9c7c0 and the testbench of commit 277453f, with 7.1 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The twelve runs are selected by plusargs. All twelve passed in ``signoff run sig
      - Rule set ``w`` on 1,384 records of 16 to 128 bytes: the 128, 16, 16, 16 pattern, a random mix with every-byte matches and states of two to four IDs, and records that need 0.89, 1.4 and 3 report words a cycle at the full rate. Gives ``bench_scan_mbps``.
      - pass
    * - ``test=stalls``
-     - Records sent alone on an idle block, each of which must end exactly its byte count plus its stall cycles after its first beat. Long lists in lane 0, in lane 1 and in both lanes on one byte, mixed multi-ID records, and rule set ``v`` with every state entered on 127 bytes in a row in both lanes.
+     - Records sent alone on an idle block, each of which must end exactly its byte count plus its stall cycles after its first beat, plus a delay of its tile that the first four records measure. Long lists in lane 0, in lane 1 and in both lanes on one byte, mixed multi-ID records, and rule set ``v`` with every state entered on 127 bytes in a row in both lanes.
      - pass
    * - ``test=backpressure``
      - ``rpt_ready`` held low until the input stops, then random, with ``QUEUE_LEVELS`` checked, and records of eight IDs a byte that drive every tile past the dedup rate.
@@ -78,6 +78,8 @@ The twelve runs are selected by plusargs. All twelve passed in ``signoff run sig
 
 The core_reset run fails unless some core reset found ``rec_tready``, ``rpt_valid`` and an AXI4-Lite ready output high, and the cfg_reset run fails unless some configuration reset found an AXI4-Lite ready output high, so that the checks at the reset pin cannot pass on outputs that were already low.
 
+The sign-off runs number at most 1,384 records after a core reset, so bits 11 to 31 of the record number are 0 in every word that they check. A thirteenth run, ``test=numbers``, sets bits 11 to 20 as well. It sends 2^20 empty records with every lane disabled, each of which must end exactly once with a count of 0, and then the framing records, numbered from 2^20, with ``rpt_ready`` random. Each record takes two cycles of the record bus at the least (its header beat and its own beat), so the run takes 2.1 million cycles and 12 to 15 s, more than the twelve sign-off runs together. It is therefore started by hand and is not among them. It passed on commit 277453f and failed on copies of the report output stage whose first output register never drives ``rpt_data`` bit 48 or bit 47. Bits 21 to 31 are not checked by any run.
+
 The end count cannot reach its saturation value of 4,095 through the ports, because two lanes list at most 2,048 distinct IDs. Saturation is therefore not checked.
 
 Scan rate
@@ -99,7 +101,7 @@ The workload run prints ``FIGURE scan_mbps``, which the sign-off command reports
    * - ``bench_scan_mbps_input_pattern``
      - the pattern, at the input
      - --
-     - 3,211
+     - 3,206
    * - ``bench_scan_mbps_input_mix``
      - the random mix, at the input
      - --
@@ -115,9 +117,9 @@ The workload run prints ``FIGURE scan_mbps``, which the sign-off command reports
    * - ``bench_scan_mbps_report_bound``
      - 3 report words a cycle, at the input
      - below 3,200
-     - 1,043
+     - 1,030
 
-The figures come from the same bench run on commit 0573ed2. The two sections over the report port limit must run slower than the full rate, because the report port carries one word per cycle. A section at 1.15 words a cycle put into the under-limit window made the run fail its rate check, which shows that the check can fail.
+The figures come from the same sign-off run, on the RTL of commit 5d9c7c0. The two sections over the report port limit must run slower than the full rate, because the report port carries one word per cycle. A section at 1.15 words a cycle put into the under-limit window made the run fail its rate check, which shows that the check can fail.
 
 Coverage and mutants
 --------------------
@@ -132,7 +134,7 @@ Coverage and mutants
    * - line coverage
      - at least 90%
      - 99.4%
-     - ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage``, commit 4bdf695
+     - ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants``, RTL of commit 5d9c7c0, testbench of commit 277453f
    * - branch coverage
      - at least 90%
      - 98.9%
@@ -140,7 +142,7 @@ Coverage and mutants
    * - mutants over all modules
      - 26 of 30
      - 28 of 30
-     - ``signoff run signoff/rsm_top.toml --only mutants``, commit 4bdf695
+     - the same run
    * - mutants in control logic
      - 14 of 20
      - 16 of 20 (one more proved equivalent)
@@ -169,11 +171,11 @@ Six mutants survived the latest mutant run. Both bars were met with them.
      - The distributor's credit counter for tile 2 goes live on the inverted level of the tile's out-of-reset flag.
      - Seen at no port. After any core reset the distributor sends nothing until ``CTRL`` is written, which waits until every partition has left reset, and by then the count is the same either way.
    * - 20
-     - One bit of the first output register of the report output stage is never selected onto ``rpt_data``.
-     - Not yet studied. It may lie in bits 27:12, which are zero in every report word.
+     - The first output register of the report output stage never drives ``rpt_data`` bit 48, which is bit 20 of the record number. The mutant list names only the expression, and the bit was read from the mutated netlist, where this mutant gates the term that drives ``rpt_data[48]``.
+     - Seen at the ports only in words whose record number has bit 20 set, which takes 2^20 records after a core reset. The numbers run, started by hand, passes on the RTL and fails on a copy of the stage with this change (69 errors). It takes 12 to 15 s alone and is not among the sign-off runs, so the mutant still survives there.
    * - 110
-     - The byte unpacker of tile 3 never loads its current beat through one of its load terms.
-     - Not yet studied.
+     - The byte unpacker of tile 3 never loads a beat straight into its current register, so every beat passes through the lookahead register.
+     - Seen at the ports only as timing that the specification leaves open. The unpacker reads its record buffer under the same condition either way and scans the same bytes at one a cycle, but a beat that finds the unpacker empty reaches the scan one cycle later, and the bytes and credits behind it follow one cycle later until the unpacker runs empty again. The delay is one cycle at most and does not add up. The specification gives no latency for a tile, whose delay already differs between tiles (25 cycles for tile 0 and 23 for the others in the stalls run), and lets timing decide which tile takes a record. Applied by hand to all four tiles, the change passed all twelve runs with unchanged workload figures, and the stalls run measured every tile one cycle slower (26, 24, 24 and 24 cycles).
 
 Earlier mutant runs left two first-visit filter mutants, a reset synchronizer whose second stage had no reset, and the report output stage's first out-of-reset low as survivors. The stalls run with rule set ``v``, the checks at the reset pins and the short core resets of the core_reset run were added for them, and the same changes applied by hand then failed the runs. The short core resets also showed two real faults, in the distributor and the report output stage, which counted an out-of-reset low that was not a real observation and so took credits of the old epoch. Both are fixed (commits 4835fe7 and e9f131b).
 
