@@ -1,12 +1,14 @@
-include = "signoff/rsm_top.limits.toml"
+include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design = "designs/rsm_top.json"
 patience = 3
 
 # the partitions' views, from their flows; an early run before those exist can point
-# these at other views with -D
+# these at other views with -D. The top's layout is made with run-time copies of
+# their abstracts whose pin edges are opened (flow/rsm_top/trim_abstract.py)
 [vars]
 tile_views = "build/flow/rsm_tile/views"
 reporter_views = "build/flow/rsm_reporter/views"
+abstracts = "build/flow/rsm_top/abstracts"
 
 [files]
 synth = "build/flow/rsm_top/results/asap7/rsm_top/base/1_2_yosys.v"
@@ -25,13 +27,13 @@ sdc = ["constraints/rsm_top.sdc"]
 # partitions, from their own flows
 [[macro]]
 name = "rsm_tile"
-lef = "$tile_views/rsm_tile.lef"
+lef = "$abstracts/rsm_tile.lef"
 gds = "build/flow/rsm_tile/results/asap7/rsm_tile/base/6_final.gds"
 lib = { slow = "$tile_views/rsm_tile_slow.lib", typical = "$tile_views/rsm_tile_typical.lib", fast = "$tile_views/rsm_tile_fast.lib" }
 
 [[macro]]
 name = "rsm_reporter"
-lef = "$reporter_views/rsm_reporter.lef"
+lef = "$abstracts/rsm_reporter.lef"
 gds = "build/flow/rsm_reporter/results/asap7/rsm_reporter/base/6_final.gds"
 lib = { slow = "$reporter_views/rsm_reporter_slow.lib", typical = "$reporter_views/rsm_reporter_typical.lib", fast = "$reporter_views/rsm_reporter_fast.lib" }
 

@@ -35,7 +35,10 @@ export ADDITIONAL_LIBS = $(foreach memory,$(RSM_MEMORIES),$(PLATFORM_DIR)/lib/NL
 else
 RSM_TILE_VIEWS ?= $(RSM_ROOT)/build/flow/rsm_tile/views
 RSM_REPORTER_VIEWS ?= $(RSM_ROOT)/build/flow/rsm_reporter/views
-export ADDITIONAL_LEFS = $(RSM_TILE_VIEWS)/rsm_tile.lef $(RSM_REPORTER_VIEWS)/rsm_reporter.lef
+# the top reads run-time copies of the abstracts with their pin edges opened
+# (trim_abstract.py), written by make abstracts-top
+export ADDITIONAL_LEFS = $(RSM_ROOT)/build/flow/rsm_top/abstracts/rsm_tile.lef \
+  $(RSM_ROOT)/build/flow/rsm_top/abstracts/rsm_reporter.lef
 RSM_SLOW_VIEWS = $(RSM_TILE_VIEWS)/rsm_tile_slow.lib $(RSM_REPORTER_VIEWS)/rsm_reporter_slow.lib
 RSM_FAST_VIEWS = $(RSM_TILE_VIEWS)/rsm_tile_fast.lib $(RSM_REPORTER_VIEWS)/rsm_reporter_fast.lib
 

@@ -4,15 +4,29 @@
 RSM_TOP_RESULTS = $(call results,rsm_top)
 RSM_TOP_PLACED = $(RSM_TOP_RESULTS)/3_6_place_repair_timing.odb
 RSM_TOP_FINAL = $(RSM_TOP_RESULTS)/6_final.odb
-RSM_TOP_VIEWS = $(BUILD)/rsm_tile/views/rsm_tile.lef $(BUILD)/rsm_reporter/views/rsm_reporter.lef
+RSM_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/rsm_tile/views
+RSM_REPORTER_VIEWS ?= $(CURDIR)/$(BUILD)/rsm_reporter/views
+RSM_TOP_ABSTRACTS = $(BUILD)/rsm_top/abstracts
+RSM_TOP_VIEWS = $(RSM_TOP_ABSTRACTS)/rsm_tile.lef $(RSM_TOP_ABSTRACTS)/rsm_reporter.lef
 
-.PHONY: place-top cts-top grt-top route-top final-top early-top check-revb-top clock-balance-top
+.PHONY: abstracts-top place-top cts-top grt-top route-top final-top early-top check-revb-top clock-balance-top
 
 $(BUILD)/rsm_tile/views/rsm_tile.lef:
 	$(MAKE) rsm_tile-views
 
 $(BUILD)/rsm_reporter/views/rsm_reporter.lef:
 	$(MAKE) rsm_reporter-views
+
+# the partitions' abstracts with their pin edges opened for the top's router
+$(RSM_TOP_ABSTRACTS)/rsm_tile.lef: $(RSM_TILE_VIEWS)/rsm_tile.lef flow/rsm_top/trim_abstract.py
+	mkdir -p $(@D)
+	python3 flow/rsm_top/trim_abstract.py $< $@
+
+$(RSM_TOP_ABSTRACTS)/rsm_reporter.lef: $(RSM_REPORTER_VIEWS)/rsm_reporter.lef flow/rsm_top/trim_abstract.py
+	mkdir -p $(@D)
+	python3 flow/rsm_top/trim_abstract.py $< $@
+
+abstracts-top: $(RSM_TOP_VIEWS)
 
 # synthesis through global, timing-driven and detailed placement and the repair
 # after it, with a database after each stage

@@ -24,6 +24,7 @@ foreach x {195 230 270 310 350} {
 set tie_master [$::plan_db findMaster TIELOx1_ASAP7_75t_R]
 set count 0
 set cluster 0
+set spares {}
 foreach {x y} $sites {
   set tie [odb::dbInst_create $::plan_block $tie_master spare_tie_$cluster]
   set tie_net [odb::dbNet_create $::plan_block spare_low_$cluster]
@@ -41,11 +42,17 @@ foreach {x y} $sites {
       }
       $inst setLocation [plan_dbu $x] [plan_dbu $y]
       $inst setPlacementStatus PLACED
-      set_dont_touch [get_cells [$inst getName]]
+      lappend spares $inst
       incr count
     }
   }
-  set_dont_touch [get_cells [$tie getName]]
+  lappend spares $tie
   incr cluster
+}
+
+# supplies first: global_connect skips a cell once it is dont_touch
+global_connect
+foreach inst $spares {
+  set_dont_touch [get_cells [$inst getName]]
 }
 utl::info FLW 930 "placed $count spare cells in $cluster clusters"
