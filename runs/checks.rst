@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, the clock insertion delay and skew at each level, the utilization of each partition, the width of the top's channels, and flat timing of the top with the partitions' own netlists and parasitics. The first four were first run on the placed partitions and top (``3_6_place_repair_timing``) and on the partitions' first clock trees (``4_cts``). The last three were written for the final databases and have so far run on the partitions' global-routing databases (``5_1_grt``) and the placed top, since no level is routed yet. ``make signoff`` runs every one of them on the final databases.
+The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, the clock insertion delay and skew at each level, the utilization of each partition, the width of the top's channels, and flat timing of the top with the partitions' own netlists and parasitics. The first four were first run on the placed partitions and top (``3_6_place_repair_timing``) and on the partitions' first clock trees (``4_cts``). The last three were written for the final databases. So far they have run on the partitions' global-routing and detailed-routing databases, the reporter's first final database and the top's placed and clock-tree databases, since the tile and the top are not yet final. ``make signoff`` runs every one of them on the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,16 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - partitions ``5_1_grt``, placed top, estimated wires
      - setup -2,897 ps, hold -3,421 ps, fail
      - 242 s
+   * - flat timing
+     - ``check-flat-timing-slow``
+     - partitions ``5_2_route`` extracted, top ``4_cts`` estimated
+     - setup -1.3 ps, hold -74.9 ps, fail
+     - 163 s
+   * - flat timing
+     - ``check-flat-timing-fast``
+     - partitions ``5_2_route`` extracted, top ``4_cts`` estimated
+     - setup +231.1 ps, hold -63.2 ps, fail
+     - 133 s
 
 The SLVT share counts every standard cell except taps, fillers and decaps, by the flavour at the end of its name. The four-state simulation starts ``rsm_top`` with every register unknown, holds both resets for 16 ``cfg_clk`` cycles with the inputs idle, and then requires ``rec_tready``, ``rpt_valid``, the AXI4-Lite ready and valid outputs and both response codes to be 0 or 1 in every ``core_clk`` cycle from four ``cfg_clk`` cycles after the release. The scan shift simulation writes the partition's netlist, traces both chains back from ``scan_out`` for their lengths and inversions, and shifts a pseudo-random pattern 100 bits longer than each chain through it in Verilator, with ``scan_en`` high and the reset off. The scan flops have only an inverted output, so a chain of an odd number of flops inverts:
 
@@ -200,8 +210,6 @@ The top's SDC derates every cell by 5%, since no arc of the partitions' timing v
 
 In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
 
-The reporter's final netlist and SPEF, as the flow writes them, were read in place of its global-routing files in a further slow-corner run and in the shift run. Every driver with loads was annotated there too, and the slow corner's setup and hold moved by 16 ps (to -3,812 and -4,211 ps), since the top's clock still decides them.
-
 The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which has no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
 
 .. code-block:: text
@@ -215,7 +223,25 @@ The first runs were made on the partitions' global-routing databases and the top
    core_clk   u_tile0       6835   5460.2   5489.8   5586.8    126.6
    core_clk   u_tile3       6835   7507.6   7539.4   7639.0    131.4
 
-Each session took about four minutes and 2.9 GB. These figures say nothing about the design until the top has its clock tree, and the run has not yet been made on final databases.
+Each session took about four minutes and 2.9 GB. These figures say nothing about the design, since the top had no clock tree.
+
+The reporter's final netlist and SPEF, as the flow writes them, were read in place of its global-routing files in a further slow-corner run and in the shift run. Every driver with loads was annotated there too, and the slow corner's setup and hold moved by 16 ps (to -3,812 and -4,211 ps), since the top's clock still decides them.
+
+The top's first clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the top had a clock-tree database, the flat run was made on it (wires estimated from the placement) with both partitions' detailed-routing databases (``5_2_route``, extracted by ``scripts/write_parasitics.tcl``, before fill), with ``FLAT_STAGE=5_2_route`` and the top's files named by ``FLAT_NETLIST_rsm_top`` and ``FLAT_SPEF_rsm_top``. Every driver with loads was annotated. The clocks now reach every register of the three levels within about 300 ps of each other, and the flat run finds hold misses between two partitions that no level's own run can see:
+
+.. code-block:: text
+
+   flat_timing: fast corner, func mode, setup 231.1 ps (TNS 0.0), hold -63.2 ps (TNS -5579.2)
+   clock      level         pins   min ps  mean ps   max ps   spread
+   core_clk   rsm_top       1612    370.8    381.0    395.9     25.0
+   core_clk   u_reporter    2761    437.0    453.7    496.5     59.5
+   core_clk   u_tile0       6835    310.9    324.4    392.3     81.4
+   core_clk   u_tile3       6835    314.5    328.0    395.9     81.4
+
+The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage, and the top's clock tree was being rebuilt while this was written, so the figures stand only for that database.
 
 Utilization and channels
 ------------------------
@@ -296,6 +322,6 @@ Each check was run once on a bad input and once where it could not run:
 Not checked
 -----------
 
-No level is routed, so no check has run on a final database, and ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
+Only the reporter has had a final database, and its checks ran before the flow added a fill step and removed it again, so no check has run on the current final databases, and ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
 
 The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules), so ``make signoff`` fails that step until the simulation reads the partitions' netlists. The top has no clock tree, so the clock report has not been run at the top. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
