@@ -25,6 +25,7 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
