@@ -156,6 +156,26 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - reporter ``6_final`` with its SPEF
      - 271.8 ps mean insertion, 26.9 ps register skew
      - 27 s
+   * - SLVT share
+     - ``check-slvt-BLOCK``
+     - tile ``6_final``
+     - 3,717 of 45,205 cells (8.2%), pass
+     - 2 s
+   * - utilization
+     - ``check-utilization-BLOCK``
+     - tile ``6_final``
+     - 54.6% against 52%, pass
+     - 2 s
+   * - scan shift simulation
+     - ``check-scan-BLOCK``
+     - tile ``6_final``
+     - chains of 3,414 and 3,413 flops, pass
+     - 70 s
+   * - clock report
+     - ``check-clock-BLOCK``
+     - tile ``6_final`` with its SPEF
+     - 302.4 ps mean insertion, 62.3 ps register skew
+     - 38 s
    * - flat timing
      - ``check-flat-timing-slow``
      - partitions ``5_1_grt``, placed top, estimated wires
