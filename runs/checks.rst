@@ -219,6 +219,8 @@ In the tile's latest ``4_cts`` database, from a new placement, registers arrive 
 
 The reporter's final database is the first routed one. The figures above are from its second final database, made after the flow gained a fill step with its own detailed routing. With the flow's extracted SPEF its registers are clocked between 257.0 and 283.9 ps and its twelve memories between 219.9 and 306.7 ps, so the latest memory is clocked 35 ps after the registers' mean and the earliest 52 ps before it. The first final database had read 268.9 ps mean insertion and 24.5 ps of register skew. Its utilization stays at 59.2%, since fillers and decaps are not counted. The final database holds fillers and decaps, which have no simulation model, so the scan shift simulation of a final database traces the chains in the database and simulates the flow's ``6_final.v``, which leaves them out.
 
+In the tile's final database the registers are clocked between 280.3 and 342.6 ps (302.4 ps mean) and the eight memories between 276.4 and 390.3 ps (346.0 ps mean), so the latest memory is still clocked 88 ps after the registers' mean, as on its clock-tree database. The tile holds 11,230 um2 of fillers and decaps, which the utilization leaves out.
+
 Flat timing
 -----------
 
@@ -342,6 +344,6 @@ Each check was run once on a bad input and once where it could not run:
 Not checked
 -----------
 
-Only the reporter has a final database, and the tile and the top are not yet final, so ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
+Both partitions have final databases, but the top is not yet final, so the top's checks and flat timing have not run on final databases, and ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
 
 The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules), so ``make signoff`` fails that step until the simulation reads the partitions' netlists. The top has no clock tree, so the clock report has not been run at the top. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
