@@ -139,7 +139,7 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
    * - SLVT share
      - ``check-slvt-BLOCK``
      - reporter ``6_final``
-     - 4.1% of 21,545 cells, pass
+     - 4.1% of 21,489 cells, pass
      - 2 s
    * - utilization
      - ``check-utilization-BLOCK``
@@ -150,12 +150,12 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - ``check-scan-BLOCK``
      - reporter ``6_final``
      - chains of 1,375 and 1,374 flops, pass
-     - 38 s
+     - 42 s
    * - clock report
      - ``check-clock-BLOCK``
      - reporter ``6_final`` with its SPEF
-     - 271.8 ps mean insertion, 26.9 ps register skew
-     - 27 s
+     - 268.9 ps mean insertion, 24.5 ps register skew
+     - 30 s
    * - SLVT share
      - ``check-slvt-BLOCK``
      - tile ``6_final``
@@ -196,6 +196,16 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - partitions ``5_2_route`` extracted, top ``4_cts`` estimated
      - setup +231.1 ps, hold -63.2 ps, fail
      - 133 s
+   * - flat timing
+     - ``check-flat-timing-slow``
+     - partitions ``6_final``, top ``4_cts`` estimated
+     - setup -1.3 ps, hold -74.9 ps, fail
+     - 170 s
+   * - flat timing
+     - ``check-flat-timing-fast``
+     - partitions ``6_final``, top ``4_cts`` estimated
+     - setup +231.1 ps, hold -63.2 ps, fail
+     - 152 s
 
 The SLVT share counts every standard cell except taps, fillers and decaps, by the flavour at the end of its name. The four-state simulation starts ``rsm_top`` with every register unknown, holds both resets for 16 ``cfg_clk`` cycles with the inputs idle, and then requires ``rec_tready``, ``rpt_valid``, the AXI4-Lite ready and valid outputs and both response codes to be 0 or 1 in every ``core_clk`` cycle from four ``cfg_clk`` cycles after the release. The scan shift simulation writes the partition's netlist, traces both chains back from ``scan_out`` for their lengths and inversions, and shifts a pseudo-random pattern 100 bits longer than each chain through it in Verilator, with ``scan_en`` high and the reset off. The scan flops have only an inverted output, so a chain of an odd number of flops inverts:
 
@@ -217,7 +227,7 @@ The clock report gives the late arrival at the clock pins of registers and of ma
 
 In the tile's latest ``4_cts`` database, from a new placement, registers arrive between 326.9 and 392.9 ps and the eight memories between 336.9 and 436.9 ps (405.5 ps mean), so the latest memory is clocked 88 ps after the mean register. A copy of an earlier ``4_cts`` of the tile, taken while its clock tree was being reworked, read 349.4 ps mean insertion and 82.9 ps of register skew.
 
-The reporter's final database is the first routed one. The figures above are from its second final database, made after the flow gained a fill step with its own detailed routing. With the flow's extracted SPEF its registers are clocked between 257.0 and 283.9 ps and its twelve memories between 219.9 and 306.7 ps, so the latest memory is clocked 35 ps after the registers' mean and the earliest 52 ps before it. The first final database had read 268.9 ps mean insertion and 24.5 ps of register skew. Its utilization stays at 59.2%, since fillers and decaps are not counted. The final database holds fillers and decaps, which have no simulation model, so the scan shift simulation of a final database traces the chains in the database and simulates the flow's ``6_final.v``, which leaves them out.
+The reporter's final database is the first routed one. With the flow's extracted SPEF its registers are clocked between 255.0 and 279.5 ps and its twelve memories between 216.8 and 304.8 ps, so the latest memory is clocked 36 ps after the registers' mean and the earliest 52 ps before it. A second final database of the reporter was built later and read 21,545 cells (4.1% SLVT), 271.8 ps mean insertion and 26.9 ps of register skew, with its chains passing, but the build folder holds the first one again, and the figures in the table are the first one's. Its utilization stays at 59.2%, since fillers and decaps are not counted. The final database holds fillers and decaps, which have no simulation model, so the scan shift simulation of a final database traces the chains in the database and simulates the flow's ``6_final.v``, which leaves them out.
 
 In the tile's final database the registers are clocked between 280.3 and 342.6 ps (302.4 ps mean) and the eight memories between 276.4 and 390.3 ps (346.0 ps mean), so the latest memory is still clocked 88 ps after the registers' mean, as on its clock-tree database. The tile holds 11,230 um2 of fillers and decaps, which the utilization leaves out.
 
@@ -263,7 +273,7 @@ Once the top had a clock-tree database, the flat run was made on it (wires estim
    core_clk   u_tile0       6835    310.9    324.4    392.3     81.4
    core_clk   u_tile3       6835    314.5    328.0    395.9     81.4
 
-The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage, and the top's clock tree was being rebuilt while this was written, so the figures stand only for that database.
+The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage. The same two runs on both partitions' final databases, as the flow wrote their netlists and SPEF (``make check-flat-timing-slow FLAT_TOP_STAGE=4_cts``), gave the same figures to 0.1 ps, since the fill step rerouted none of these paths or clock nets. The top's own figures stand only for that clock-tree database.
 
 Utilization and channels
 ------------------------
