@@ -176,6 +176,11 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - tile ``6_final`` with its SPEF
      - 302.4 ps mean insertion, 62.3 ps register skew
      - 38 s
+   * - clock report
+     - ``check-clock-BLOCK``
+     - top ``4_cts``
+     - 645.1 ps mean insertion, 44.3 ps register skew, partition clock pins 270.3 to 528.9 ps
+     - 30 s
    * - flat timing
      - ``check-flat-timing-slow``
      - partitions ``5_1_grt``, placed top, estimated wires
@@ -273,7 +278,7 @@ Once the top had a clock-tree database, the flat run was made on it (wires estim
    core_clk   u_tile0       6835    310.9    324.4    392.3     81.4
    core_clk   u_tile3       6835    314.5    328.0    395.9     81.4
 
-The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage. The same two runs on both partitions' final databases, as the flow wrote their netlists and SPEF (``make check-flat-timing-slow FLAT_TOP_STAGE=4_cts``), gave the same worst slacks, totals and clock arrivals to 0.1 ps. The top's own figures stand only for that clock-tree database.
+The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage. The top's clock report on the same database gives the hold misses' cause at the partitions' clock pins. The top delivers the clock to the reporter's pin at 528.9 ps and to the tiles' pins at 270.3 to 318.5 ps at the slow corner, while the reporter's own tree is shorter than the tile's (268.9 against 302.4 ps mean insertion on their final databases), so the reporter's registers end up about 220 ps after tile 3's. The same two runs on both partitions' final databases, as the flow wrote their netlists and SPEF (``make check-flat-timing-slow FLAT_TOP_STAGE=4_cts``), gave the same worst slacks, totals and clock arrivals to 0.1 ps. The top's own figures stand only for that clock-tree database.
 
 Utilization and channels
 ------------------------
