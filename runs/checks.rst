@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, the clock insertion delay and skew at each level, the utilization of each partition, the width of the top's channels, and flat timing of the top with the partitions' own netlists and parasitics. The first four were first run on the placed partitions and top (``3_6_place_repair_timing``) and on the partitions' first clock trees (``4_cts``). The last three were written for the final databases. So far they have run on the partitions' global-routing and detailed-routing databases, the reporter's first final database and the top's placed and clock-tree databases, since the tile and the top are not yet final. ``make signoff`` runs every one of them on the final databases.
+The project's own checks cover the targets that sign-off does not measure: the SLVT share at each level, a four-state simulation of ``rsm_top`` after reset, a scan shift simulation through both chains of each partition, the clock insertion delay and skew at each level, the utilization of each partition, the width of the top's channels, and flat timing of the top with the partitions' own netlists and parasitics. The first four were first run on the placed partitions and top (``3_6_place_repair_timing``) and on the partitions' first clock trees (``4_cts``). The last three were written for the final databases. So far they have run on the partitions' global-routing, detailed-routing and final databases and on the top's placed and clock-tree databases, since the top is not yet final. ``make signoff`` runs every one of them on the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +211,11 @@ CHECKED names the database of the first six (``CHECKED=6_final`` for the final o
      - partitions ``6_final``, top ``4_cts`` estimated
      - setup +231.1 ps, hold -63.2 ps, fail
      - 152 s
+   * - flat timing, shift mode
+     - ``check-flat-timing-fast FLAT_MODE=shift``
+     - partitions ``6_final``, top ``4_cts`` estimated
+     - setup -1,500.4 ps, hold -63.2 ps, fail
+     - 161 s
 
 The SLVT share counts every standard cell except taps, fillers and decaps, by the flavour at the end of its name. The four-state simulation starts ``rsm_top`` with every register unknown, holds both resets for 16 ``cfg_clk`` cycles with the inputs idle, and then requires ``rec_tready``, ``rpt_valid``, the AXI4-Lite ready and valid outputs and both response codes to be 0 or 1 in every ``core_clk`` cycle from four ``cfg_clk`` cycles after the release. The scan shift simulation writes the partition's netlist, traces both chains back from ``scan_out`` for their lengths and inversions, and shifts a pseudo-random pattern 100 bits longer than each chain through it in Verilator, with ``scan_en`` high and the reset off. The scan flops have only an inverted output, so a chain of an odd number of flops inverts:
 
@@ -278,7 +283,7 @@ Once the top had a clock-tree database, the flat run was made on it (wires estim
    core_clk   u_tile0       6835    310.9    324.4    392.3     81.4
    core_clk   u_tile3       6835    314.5    328.0    395.9     81.4
 
-The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage. The top's clock report on the same database gives the hold misses' cause at the partitions' clock pins. The top delivers the clock to the reporter's pin at 528.9 ps and to the tiles' pins at 270.3 to 318.5 ps at the slow corner, while the reporter's own tree is shorter than the tile's (268.9 against 302.4 ps mean insertion on their final databases), so the reporter's registers end up about 220 ps after tile 3's. The same two runs on both partitions' final databases, as the flow wrote their netlists and SPEF (``make check-flat-timing-slow FLAT_TOP_STAGE=4_cts``), gave the same worst slacks, totals and clock arrivals to 0.1 ps. The top's own figures stand only for that clock-tree database.
+The worst hold paths at both corners run from tile 3's ``id_data`` port flops into the reporter's skid register for tile 3. Tile 3 stands directly south of the reporter, so the wire is short, and the reporter's registers are clocked about 125 ps after tile 3's at the fast corner (the worst path's flops 284.4 and 453.4 ps). The path carries 118 ps including the reporter's three hold buffers on that input, and misses its hold by 63.2 ps. All 20 worst hold paths of the report are of this kind. The slow corner's setup miss of 1.3 ps is at ``scan_out[0]`` in the func mode, driven from the channel stage over an unrouted estimate with a 1.24 ns slew, against the 500 ps budget counted from the flat design's mean arrival. Both come from the top's clock balance and placement at this stage. The top's clock report on the same database gives the hold misses' cause at the partitions' clock pins. The top delivers the clock to the reporter's pin at 528.9 ps and to the tiles' pins at 270.3 to 318.5 ps at the slow corner, while the reporter's own tree is shorter than the tile's (268.9 against 302.4 ps mean insertion on their final databases), so the reporter's registers end up about 220 ps after tile 3's. The same two runs on both partitions' final databases, as the flow wrote their netlists and SPEF (``make check-flat-timing-slow FLAT_TOP_STAGE=4_cts``), gave the same worst slacks, totals and clock arrivals to 0.1 ps. The top's own figures stand only for that clock-tree database. The shift mode at the fast corner gives the same hold misses, and a setup miss of 1,500.4 ps on the paths from ``core_rst_n`` to the output ports (``rec_tready`` first). These lie in the top alone. The SDC bounds every path from a reset pin by ``set_max_delay 1250`` in both modes, and in the shift mode it also sets 2,500 ps of output delay on the outputs, so no such path can meet the bound.
 
 Utilization and channels
 ------------------------
