@@ -244,7 +244,7 @@ In the tile's final database the registers are clocked between 280.3 and 342.6 p
 Flat timing
 -----------
 
-The top's SDC times the partitions through their timing views, so no sign-off run sees a path across a partition boundary with both sides' own cells and wires, nor the arrival of the top's clock at each partition's registers. ``scripts/flat_timing`` links ``rsm_top`` from the top's netlist and the partitions' netlists (``6_final.v``, each partition's module used for all its copies) with the kit's Liberty of one corner and the memories' Liberty, and no timing view of a partition. Each copy gets its partition's SPEF by ``read_spef -path``. The top's SDC is read in the func mode with ``clock_tree_built`` set and the clocks propagated, and one corner runs in each OpenSTA session on two threads. Where the flow has not written ``6_final.v`` and ``6_final.spef``, both are written from the level's database by ``scripts/write_parasitics.tcl``, extracted from the routed wires as the flow's final report does, or estimated from the placement for an unrouted database (``FLAT_STAGE`` and ``FLAT_TOP_STAGE`` name such a database).
+The top's SDC times the partitions through their timing views, so no sign-off run sees a path across a partition boundary with both sides' own cells and wires, nor the arrival of the top's clock at each partition's registers. ``scripts/flat_timing`` links ``rsm_top`` from the top's netlist and the partitions' netlists (``6_final.v``, each partition's module used for all its copies) with the kit's Liberty of one corner and the memories' Liberty, and no timing view of a partition. Each copy gets its partition's SPEF by ``read_spef -path``. The top's SDC is read in the func mode (the shift mode with ``FLAT_MODE=shift``) with ``clock_tree_built`` set and the clocks propagated, and one corner runs in each OpenSTA session on two threads. Where the flow has not written ``6_final.v`` and ``6_final.spef``, both are written from the level's database by ``scripts/write_parasitics.tcl``, extracted from the routed wires as the flow's final report does, or estimated from the placement for an unrouted database (``FLAT_STAGE`` and ``FLAT_TOP_STAGE`` name such a database).
 
 The order in which the SPEF files are read matters. A partition's file adds the wires of each port net to the network of the top's net that it joins, while reading the top's file replaces any network that a net already has. With the partitions read first and the top last, 4,156 drivers were left unannotated or partly annotated, among them every partition output and the loads of every partition input (the top's part of the net was kept and the partition's part dropped). With the top's file first, none of the drivers that have loads is left unannotated. Drivers without a load (spare cells, the clock tree's dummy loads) are not counted.
 
@@ -252,7 +252,7 @@ The top's SDC derates every cell by 5%, since no arc of the partitions' timing v
 
 In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
 
-The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which has no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
+The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which had no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
 
 .. code-block:: text
 
@@ -364,6 +364,6 @@ Each check was run once on a bad input and once where it could not run:
 Not checked
 -----------
 
-Both partitions have final databases, but the top is not yet final, so the top's checks and flat timing have not run on final databases, and ``make signoff`` has not been run. Flat timing has only run where the top has no clock tree, so it has not yet been seen to pass, and negative slack was its only verdict on real inputs. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
+Both partitions have final databases, but the top is not yet final, so the top's checks and flat timing have not run on final databases, and ``make signoff`` has not been run. Flat timing has not yet been seen to pass. On real inputs it has only found negative slack, first behind the top's missing clock tree and then the hold misses between tile 3 and the reporter. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
 
-The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules), so ``make signoff`` fails that step until the simulation reads the partitions' netlists. The top has no clock tree, so the clock report has not been run at the top. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
+The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules). Its testbench also drives only ``core_clk`` and one reset, while the top's second chain runs on ``cfg_clk``. ``make signoff`` fails that step until the top has a simulation of its own. The clock report has run at the top only on its clock-tree database, with wires estimated. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
