@@ -102,15 +102,47 @@ def rules_s():
     return [model.direct_lane(symbols, lane_ids[0]), model.direct_lane(symbols, lane_ids[1])]
 
 
-def rules_big():
-    lanes = [model.direct_lane(["x", "y"], {1: list(range(0, 1024))}),
-             model.direct_lane(["x", "y"], {1: list(range(1024, 2048))})]
+def rules_big(base=0):
+    """1,024 IDs in state 1 of each lane, from base on.
 
-    # state 2 of both lanes shares the first list word of state 1
+    State 2 lists the first four of them again and state 3 all of them, in the
+    same list words, so that a record can meet every ID a second time.
+    """
+    lanes = [model.direct_lane(["x", "y", "z"], {1: list(range(base, base + 1024))}),
+             model.direct_lane(["x", "y", "z"], {1: list(range(base + 1024, base + 2048))})]
     for lane in lanes:
         lane.first[2] = 0
         lane.count[2] = 4
+        lane.first[3] = 0
+        lane.count[3] = 1024
     return lanes
+
+
+CHAIN_STATES = 48
+CHAIN_IDS = [3000, 3001, 3002, 3003]
+
+
+def chain_lane(symbol, offset):
+    """Each byte of symbol enters the next state of a chain, and every other byte stays.
+
+    Every state after the start lists one of CHAIN_IDS, so each such byte sends
+    one ID to the reporter and the record's distinct IDs stay few.
+    """
+    transitions = []
+    for state in range(CHAIN_STATES + 1):
+        transitions.append([state, min(state + 1, CHAIN_STATES)])
+    lane = model.class_lane([symbol], transitions, {})
+    for state in range(1, len(CHAIN_IDS) + 1):
+        lane.set_ids(state, [CHAIN_IDS[(state + offset) % len(CHAIN_IDS)]])
+    for state in range(len(CHAIN_IDS) + 1, CHAIN_STATES + 1):
+        source = 1 + (state - 1) % len(CHAIN_IDS)
+        lane.first[state] = lane.first[source]
+        lane.count[state] = 1
+    return lane
+
+
+def rules_chain():
+    return [chain_lane("+", 0), chain_lane("-", 2)]
 
 
 ROW_SYMBOLS = "ABCDEFGHIJKLMNO"
@@ -497,12 +529,56 @@ def dedup(lanes):
     return stream
 
 
-def dedup_big(lanes):
-    stream = Stream("dedup_big", lanes, 81)
-    stream.add("x")
-    stream.add(".y")
-    stream.add("yx.x")
-    stream.add("")
+def dedup_big(name, lanes, seed):
+    """Records of up to 2,048 distinct IDs, each met twice in the last eight records.
+
+    Eight records in a row reach both bitmaps of every tile. The second visit
+    finds every bitmap word valid and written with one-bit masks.
+    """
+    stream = Stream(name, lanes, seed)
+    if name == "dedup_big":
+        stream.add("x")
+        stream.add(".y")
+        stream.add("yx.x")
+        stream.add("")
+    for _ in range(8):
+        stream.add("xz")
+    return stream
+
+
+def dedup_limit(lanes):
+    """Records whose IDs sent to the reporter, with start and end words, need 0.9 of each tile's dedup rate.
+
+    The IDs repeat, so the report port carries about a quarter of a word a
+    cycle. Each record ends in four bytes that send nothing, so that its end
+    word leaves the reporter at the same delay after its last byte.
+    """
+    stream = Stream("dedup_limit", lanes, 141)
+    rng = random.Random(142)
+    lengths = [rng.randint(32, 96) for _ in range(8)]
+    texts = []
+    for repeat in range(24):
+        for position, length in enumerate(lengths):
+            sent = round(0.9 * length) - 2
+            plus = sent // 2 + rng.randint(0, sent % 2)
+            symbols = ["+"] * plus + ["-"] * (sent - plus) + ["."] * (length - sent - 4)
+            rng.shuffle(symbols)
+            text = "".join(symbols) + "...."
+            texts.append(text)
+            stream.add(text, mark_first=(position == 0 and repeat in (4, 20)))
+
+    window = texts[32:160]
+    size = sum(len(text) for text in window)
+    dedup_load = sum(model.sent_ids(lanes, 3, text.encode()) + 2 for text in window) / size
+    words, _ = report_load(lanes, window)
+    for text in texts:
+        data = text.encode()
+        assert model.stall_cycles(lanes, 3, data) == 0
+        assert model.sent_ids(lanes, 3, data) + 2 < len(data), "dedup_limit breaks the per-tile condition"
+    assert 0.85 < dedup_load < 0.95, "dedup_limit is not close to the dedup rate"
+    assert 4.0 * words / size < 1.0, "dedup_limit breaks the report port condition"
+    print(f"dedup_limit: {len(texts)} records, {dedup_load:.2f} of each tile's dedup rate, "
+          f"{4.0 * words / size:.2f} report words per cycle at full rate")
     return stream
 
 
@@ -530,18 +606,23 @@ def main():
     w_lanes = rules_w()
     s_lanes = rules_s()
     big_lanes = rules_big()
+    high_lanes = rules_big(2048)
     v_lanes = rules_v()
+    chain_lanes = rules_chain()
     check_model(w_lanes)
 
     write_rules("w", w_lanes)
     write_rules("s", s_lanes)
     write_rules("big", big_lanes)
+    write_rules("big_high", high_lanes)
     write_rules("v", v_lanes)
+    write_rules("chain", chain_lanes)
 
     streams = [
         workload(w_lanes),
         stalls(s_lanes),
         visits(v_lanes),
+        dedup_limit(chain_lanes),
         backpressure(s_lanes),
         tables_stream(s_lanes),
         core_reset(w_lanes),
@@ -549,7 +630,8 @@ def main():
         lanes_stream(w_lanes),
         framing(w_lanes),
         dedup(s_lanes),
-        dedup_big(big_lanes),
+        dedup_big("dedup_big", big_lanes, 81),
+        dedup_big("dedup_high", high_lanes, 82),
         align(w_lanes),
         general("random", w_lanes, 121, 300, nulls=True),
     ]

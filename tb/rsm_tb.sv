@@ -26,7 +26,7 @@ module rsm_tb;
 
   localparam int MAX_BEATS = 20480;
   localparam int MAX_RECORDS = 2048;
-  localparam int MAX_EXPECT = 32768;
+  localparam int MAX_EXPECT = 65536;
   localparam int MAX_NUMBERS = 4096;
 
   // clocks and resets
@@ -1014,12 +1014,35 @@ module rsm_tb;
     check_counters();
   endtask
 
+  // Records whose IDs, with a start and an end word each, need 0.9 of a tile's
+  // dedup rate must keep the full scan rate. Most IDs repeat within their record,
+  // so the report port stays far below its limit. Then records of eight IDs a
+  // byte drive every tile past the dedup rate with the reports held.
   task automatic test_backpressure();
     logic [31:0] levels;
     bit full;
+    real limit_rate;
+    load_case("dedup_limit");
+    load_rules("chain");
+    start_block(3);
+    send_records(0, record_total - 1, 0);
+    drain(20000);
+    if (mark_count != 2) begin
+      fail($sformatf("%0d window marks seen, expected 2", mark_count));
+    end else begin
+      limit_rate = tile_rate(0, 1, 8);
+      $display("scan rate at 0.9 of the dedup rate: %0d MB/s, %0.2f report words a cycle",
+               int'($floor(limit_rate + 0.001)), port_words(0, 1));
+      if (limit_rate < 3199.999) begin
+        fail($sformatf("scan rate %0.3f MB/s at 0.9 of the dedup rate is below 3200 MB/s", limit_rate));
+      end
+    end
+    enable_lanes(0);
+    wait_lanes_idle(50);
+
     load_case("backpressure");
     load_rules("s");
-    start_block(3);
+    enable_lanes(3);
     ready_mode = READY_LOW;
     fork
       send_records(0, record_total - 1, 0);
@@ -1543,11 +1566,19 @@ module rsm_tb;
     drain(4000);
     check_counters();
 
-    // 2,048 distinct IDs in one record
+    // 2,048 distinct IDs in one record, then records that meet each of them
+    // twice, over the lower and then the upper half of the ID space
     enable_lanes(0);
     wait_lanes_idle(50);
     load_case("dedup_big");
     load_rules("big");
+    enable_lanes(3);
+    send_records(0, record_total - 1, 0);
+    drain(40000);
+    enable_lanes(0);
+    wait_lanes_idle(50);
+    load_case("dedup_high");
+    load_rules("big_high");
     enable_lanes(3);
     send_records(0, record_total - 1, 0);
     drain(40000);
