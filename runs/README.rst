@@ -176,5 +176,25 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - --
      - --
      - `rsm_top_place5.rst <rsm_top_place5.rst>`_
+   * - top place 6
+     - ``rsm_top``
+     - timing repair at placement, scan chains stitched
+     - 0 (+78)
+     - 0
+     - +0.2
+     - --
+     - --
+     - 114,782 (66%)
+     - `rsm_top_place6.rst <rsm_top_place6.rst>`_
+   * - top clock tree 1
+     - ``rsm_top``
+     - clock tree balanced against the partitions, hold repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `rsm_top_cts1.rst <rsm_top_cts1.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

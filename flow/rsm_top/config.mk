@@ -119,12 +119,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# the global router assigns many of the vertical runs over the partitions to M3
-# and M5, which the partitions block, instead of M7, and its thirty overflow
-# passes made the overflow larger (99,941 after the first pass, 114,706 after
-# the last); it stops after five and leaves the rest to the detailed router,
-# which sees the partitions' obstructions exactly
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# global routing runs from flow/rsm_top/global_route.tcl (make grt-top)
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # final

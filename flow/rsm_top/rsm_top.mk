@@ -39,13 +39,17 @@ place-top: $(RSM_TOP_VIEWS)
 cts-top: $(RSM_TOP_VIEWS)
 	$(call orfs,rsm_top) cts
 
+# global routing by the top's own script, which accepts the router's overflow
+# over the partitions (see the script); the flow's later stages take its database
 grt-top: $(RSM_TOP_VIEWS)
-	$(call orfs,rsm_top) grt
+	$(call orfs,rsm_top) cts
+	test $(RSM_TOP_RESULTS)/5_1_grt.odb -nt $(RSM_TOP_RESULTS)/4_cts.odb || \
+	$(call orfs,rsm_top) run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-route-top: $(RSM_TOP_VIEWS)
+route-top: grt-top
 	$(call orfs,rsm_top) route
 
-final-top: $(RSM_TOP_VIEWS)
+final-top: grt-top
 	$(call orfs,rsm_top) finish
 
 early-top: place-top
