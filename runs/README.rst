@@ -126,6 +126,26 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 766 (second iteration)
      - 5,787 (59%)
      - `rsm_reporter_route1.rst <rsm_reporter_route1.rst>`_
+   * - tile route 2
+     - ``rsm_tile``
+     - detailed route, fill, GDS, views, sign-off run
+     - 0 (+131 at sign-off)
+     - 0
+     - -3.9 (FF, sign-off)
+     - 0
+     - 2
+     - 13,852 (54.6%)
+     - `rsm_tile_route2.rst <rsm_tile_route2.rst>`_
+   * - reporter route 2
+     - ``rsm_reporter``
+     - detailed route, fill, GDS, views, sign-off run
+     - 0 (+321 at sign-off)
+     - 0
+     - +12.1 (FF, sign-off)
+     - 0
+     - 0
+     - 5,729 (59.2%)
+     - `rsm_reporter_route2.rst <rsm_reporter_route2.rst>`_
    * - top place 1
      - ``rsm_top``
      - detailed placement on box views; pins and regions wrong
