@@ -102,47 +102,59 @@ def rules_s():
     return [model.direct_lane(symbols, lane_ids[0]), model.direct_lane(symbols, lane_ids[1])]
 
 
+BIG_SYMBOLS = ["x", "y", "z", "a", "b", "c", "d"]
+
+# first list word and count of states 2 to 7, which reuse state 1's list words
+BIG_SHARED = {2: (0, 4), 3: (0, 1024), 4: (0, 1), 5: (0, 2), 6: (0, 3), 7: (1, 6)}
+
+
 def rules_big(base=0):
     """1,024 IDs in state 1 of each lane, from base on.
 
-    State 2 lists the first four of them again and state 3 all of them, in the
-    same list words, so that a record can meet every ID a second time.
+    The other states list parts of the same words. State 3 lists all of them,
+    so that a record can meet every ID a second time, and states 4 to 7 end
+    inside a word whose later slots are valid.
     """
-    lanes = [model.direct_lane(["x", "y", "z"], {1: list(range(base, base + 1024))}),
-             model.direct_lane(["x", "y", "z"], {1: list(range(base + 1024, base + 2048))})]
+    lanes = [model.direct_lane(BIG_SYMBOLS, {1: list(range(base, base + 1024))}),
+             model.direct_lane(BIG_SYMBOLS, {1: list(range(base + 1024, base + 2048))})]
     for lane in lanes:
-        lane.first[2] = 0
-        lane.count[2] = 4
-        lane.first[3] = 0
-        lane.count[3] = 1024
+        for state, (first, count) in BIG_SHARED.items():
+            lane.first[state] = first
+            lane.count[state] = count
     return lanes
 
 
-CHAIN_STATES = 48
+CHAIN_STATES = 96
 CHAIN_IDS = [3000, 3001, 3002, 3003]
 
 
-def chain_lane(symbol, offset):
-    """Each byte of symbol enters the next state of a chain, and every other byte stays.
+def chain_lane(parity):
+    """Each ``*`` enters the next state of a chain of CHAIN_STATES, and every other byte stays.
 
-    Every state after the start lists one of CHAIN_IDS, so each such byte sends
-    one ID to the reporter and the record's distinct IDs stay few.
+    A state whose number has the given parity lists one of CHAIN_IDS. Every
+    other state lists a single slot whose valid bit is 0, so that it sends no
+    ID and its list word is dropped.
     """
-    transitions = []
-    for state in range(CHAIN_STATES + 1):
-        transitions.append([state, min(state + 1, CHAIN_STATES)])
-    lane = model.class_lane([symbol], transitions, {})
-    for state in range(1, len(CHAIN_IDS) + 1):
-        lane.set_ids(state, [CHAIN_IDS[(state + offset) % len(CHAIN_IDS)]])
-    for state in range(len(CHAIN_IDS) + 1, CHAIN_STATES + 1):
-        source = 1 + (state - 1) % len(CHAIN_IDS)
-        lane.first[state] = lane.first[source]
+    transitions = [[state, min(state + 1, CHAIN_STATES)] for state in range(CHAIN_STATES + 1)]
+    lane = model.class_lane(["*"], transitions, {})
+    valid_words = []
+    for pattern_id in CHAIN_IDS:
+        lane.set_ids(1, [pattern_id])
+        valid_words.append(lane.first[1])
+    lane.set_ids(1, [CHAIN_IDS[0]], invalid_slots=(0,))
+    invalid_word = lane.first[1]
+    for state in range(1, CHAIN_STATES + 1):
+        if state % 2 == parity:
+            lane.first[state] = valid_words[(state // 2) % len(CHAIN_IDS)]
+        else:
+            lane.first[state] = invalid_word
         lane.count[state] = 1
     return lane
 
 
 def rules_chain():
-    return [chain_lane("+", 0), chain_lane("-", 2)]
+    """Both lanes step on ``*``, and exactly one of them sends an ID on each such byte."""
+    return [chain_lane(1), chain_lane(0)]
 
 
 ROW_SYMBOLS = "ABCDEFGHIJKLMNO"
@@ -541,6 +553,8 @@ def dedup_big(name, lanes, seed):
         stream.add(".y")
         stream.add("yx.x")
         stream.add("")
+        for text in ("a", "b", "c", "d", "dcba"):
+            stream.add(text)
     for _ in range(8):
         stream.add("xz")
     return stream
@@ -550,8 +564,10 @@ def dedup_limit(lanes):
     """Records whose IDs sent to the reporter, with start and end words, need 0.9 of each tile's dedup rate.
 
     The IDs repeat, so the report port carries about a quarter of a word a
-    cycle. Each record ends in four bytes that send nothing, so that its end
-    word leaves the reporter at the same delay after its last byte.
+    cycle. On each ``*`` one lane sends an ID and the other a list word
+    without a valid slot, which the tile drops. Each record ends in four bytes
+    that send nothing, so that its end word leaves the reporter at the same
+    delay after its last byte.
     """
     stream = Stream("dedup_limit", lanes, 141)
     rng = random.Random(142)
@@ -560,8 +576,8 @@ def dedup_limit(lanes):
     for repeat in range(24):
         for position, length in enumerate(lengths):
             sent = round(0.9 * length) - 2
-            plus = sent // 2 + rng.randint(0, sent % 2)
-            symbols = ["+"] * plus + ["-"] * (sent - plus) + ["."] * (length - sent - 4)
+            assert sent <= CHAIN_STATES
+            symbols = ["*"] * sent + ["."] * (length - sent - 4)
             rng.shuffle(symbols)
             text = "".join(symbols) + "...."
             texts.append(text)
