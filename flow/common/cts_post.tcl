@@ -1,48 +1,4 @@
-# memory clock buffers
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc clock_leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set is_leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        set is_leaf 1
-      }
-    }
-    if {$is_leaf} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc clock_tree_nets {root} {
-  set nets {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -53,178 +9,48 @@ proc net_driver {net} {
   return ""
 }
 
-# A memory clock pin loads its driver like fifty flops, so hanging it on a
-# leaf of the register tree made that leaf and the memory 50 to 120 ps late.
-# Each memory gets a buffer of its own instead, fed from the level above the
-# leaf nearest to its clock pin.
-set pins_of {}
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root_name
-  dict lappend pins_of [[$iterm getInst] getName] $entry
-}
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set memory_buffers {}
-set count 0
-dict for {memory entries} $pins_of {
-  lassign [lindex $entries 0] first_pin root_name
-  lassign [$first_pin getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach net [clock_leaf_nets [$block findNet $root_name]] {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getAvgXY] - x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [$best getNet]
-  set leaf_driver [$best getInst]
-  if {[string match clkbuf* [$leaf_driver getName]]} {
-    set feed [[$leaf_driver findITerm A] getNet]
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
-  set net [odb::dbNet_create $block clknet_memory_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
-  }
-  set side [expr {[lindex [$best getAvgXY] 1] < $pin_x ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * int(2.0 * $dbu)}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend memory_buffers [list $buffer $memory]
-  incr count
-}
-utl::info FLW 972 "$count memory clock buffers added"
-detailed_placement
-
-# Each memory buffer is then tried beside the tree buffer that should bring
-# its memory closest to the mean arrival of the registers, counting its own
-# delay as measured and about 0.1 ps for each micron of wire that it drives.
-# Standing beside its feed, it adds no wire to the tree. A move changes the
-# loads on the tree, so every placing is measured, and each buffer ends where
-# its memory came closest.
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-proc pin_arrival {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-# the latest clock pin on a memory buffer's net
-proc memory_arrival {buffer} {
-  set latest 0.0
-  foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]]] {
-    if {[get_property $pin direction] eq "input"} {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-  }
-  return $latest
-}
-
-proc register_mean {} {
-  set sum 0.0
-  set registers 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {![string match fake* [[[$pin instance] cell] name]]} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr registers
-    }
-  }
-  return [expr {$sum / $registers}]
-}
-
-# tree buffers below each memory's own clock root, the memory buffers aside
-proc clock_tree_buffers {root} {
-  set found {}
-  foreach net [clock_tree_nets $root] {
-    set driver [net_driver $net]
-    if {$driver ne "" && [string match clkbuf* [[$driver getInst] getName]]
-        && ![string match clkbuf_memory* [[$driver getInst] getName]]} {
-      lappend found [$driver getInst]
-    }
-  }
-  return $found
-}
-
-proc wire_length {inst x y dbu} {
-  lassign [$inst getLocation] inst_x inst_y
-  return [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($dbu)}]
-}
-
-set candidates_of {}
-set best_placing {}
-set best_error {}
-foreach pair $memory_buffers {
-  lassign $pair buffer memory
-  set root_name [lindex [dict get $pins_of $memory] 0 1]
-  dict set candidates_of $buffer [clock_tree_buffers [$block findNet $root_name]]
-  dict set best_error $buffer 1e30
-}
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set mean [register_mean]
-  set arrivals {}
-  set worst 0.0
-  foreach pair $memory_buffers {
-    lassign $pair buffer memory
-    set error [expr {[memory_arrival $buffer] - $mean}]
-    set worst [expr {max($worst, abs($error))}]
-    if {abs($error) < [dict get $best_error $buffer]} {
-      dict set best_error $buffer [expr {abs($error)}]
-      dict set best_placing $buffer [list [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
-    }
-    if {$round == 2} {
-      continue
-    }
-
-    # the memory's clock pin, where the buffer's wire ends
-    set memory_pin [lindex [dict get $pins_of $memory] 0 0]
-    lassign [$memory_pin getAvgXY] - pin_x pin_y
-    set own_delay [expr {[memory_arrival $buffer] - [pin_arrival $buffer A] - 0.1 * [wire_length $buffer $pin_x $pin_y $dbu]}]
-    set best ""
-    set least 1e30
-    foreach inst [dict get $candidates_of $buffer] {
-      if {![dict exists $arrivals $inst]} {
-        dict set arrivals $inst [pin_arrival $inst Y]
-      }
-      set predicted [expr {abs([dict get $arrivals $inst] + $own_delay + 0.1 * [wire_length $inst $pin_x $pin_y $dbu] - $mean)}]
-      if {$predicted < $least} {
-        set best $inst
-        set least $predicted
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-    $buffer setLocation {*}[$best getLocation]
-  }
-  utl::info FLW 974 [format "placing %d: register mean %.1f ps, memories within %.1f ps of it" $round $mean $worst]
-}
-foreach pair $memory_buffers {
-  set buffer [lindex $pair 0]
-  lassign [dict get $best_placing $buffer] feed x y
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
-  $buffer setLocation $x $y
-}
-detailed_placement
-
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again now. SDC_FILE is no longer set at this stage.
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder balances the memory buffers among themselves, on a tree of
+# their own that reached the memories 32 to 43 ps ahead of the registers in
+# the reporter. Each memory that is more than 10 ps early gets one more
+# buffer ahead of its pin, measured again after each round.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match fake* [[[$pin instance] cell] name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set mean [register_mean]
+  set early {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match fake* [[[$pin instance] cell] name]] && [get_property $pin arrival_max_rise] < $mean - 10.0} {
+      lappend early $pin
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach pin $early {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -buffer_name clkbuf_memory_delay -net_name clknet_memory_delay
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 975 "round $round: [llength $early] memory clocks more than 10 ps ahead of the registers' mean of [format %.1f $mean] ps"
+}
+
 source $::env(FLOW_DIR)/common/clock_report.tcl
 
 repair_timing_helper -setup

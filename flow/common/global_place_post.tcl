@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/port_buffers.tcl
 
 # Regions only guide the global placer. The detailed placer would treat them
 # as fences and fail to move repair buffers out of them, and the cells stay

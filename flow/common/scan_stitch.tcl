@@ -80,5 +80,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
+
+  # Where the port has no buffer of its own, it would share the last flop's
+  # net with that flop's logic.
+  if {$out_pin eq [$block findBTerm scan_out\[$chain\]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    $out_pin disconnect
+    $out_pin connect $port_net
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$out_pin getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $dbu, [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   utl::info FLW 912 "scan chain $chain: [llength $order] flops, ends at [[lindex $order end] getName]"
 }
