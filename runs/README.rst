@@ -216,5 +216,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - --
      - --
      - `rsm_top_cts1.rst <rsm_top_cts1.rst>`_
+   * - top route 1
+     - ``rsm_top``
+     - global route accepted with overflow; detailed route stopped in its first iteration
+     - 0 (+21)
+     - 0
+     - -4.4
+     - 99,027
+     - 24,615 (first iteration at 10%)
+     - 114,820 (66%)
+     - `rsm_top_route1.rst <rsm_top_route1.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.
