@@ -88,6 +88,8 @@ With those guides the detailed router reported 24,615 violations at 10% of its f
      - --
      - 24,615 (stopped)
 
+A last experiment took all capacity off M3 and M5 for the whole block, in the first pass only. The crossings then went to M7 (``rpt_data[27]`` rose on M7 over tile 2), but M7 alone could not carry every vertical run of the band as well and overflowed by 98,497 (111,431 in all). M7 over the partitions is therefore usable, and the router's assignment of crossings to M3 and M5 there is the fault.
+
 What remains is to make the global router use M7 across the partitions. Candidates not yet tried are a global-routing grid fine enough that the partitions' edges fall on cell boundaries, layer adjustments that leave M3 and M5 only to the band and the channels, and buffers at both ends of every crossing so that each crossing is a straight two-pin net. None of them was measured.
 
 Not checked: detailed routing, fill, the final report and drop analysis, the GDS and everything that sign-off judges on them. The partitions' GDS are not merged yet, since the tile has no final layout.
