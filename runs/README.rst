@@ -226,5 +226,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 24,615 (first iteration at 10%)
      - 114,820 (66%)
      - `rsm_top_route1.rst <rsm_top_route1.rst>`_
+   * - top route 2
+     - ``rsm_top``
+     - global route on the partitions' routed views, accepted with overflow
+     - -71 (``scan_out[0]``)
+     - -71
+     - -7.0
+     - 101,243
+     - --
+     - 114,779 (66%)
+     - `rsm_top_route1.rst <rsm_top_route1.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -6,7 +6,7 @@ The top's registers talk to the partitions' port flops, and a partition clocks i
 Views
 -----
 
-The tile's view in the build folder was written from its placed database. Its clock pin then carries the tile's unbuffered clock net, so the top's first clock tree saw partition pins 1,188 to 6,574 ps late and a tree path of 5,401 ps, and no balance could be judged. The reporter's view from its routed database arrived during this work. For the tile, ``make clocked-views-top`` wrote an abstract and one timing model per corner from the tile's global-routed database, with placement estimates of its wires (``flow/rsm_top/clocked_views.tcl``). Every figure below rests on that estimate for the tile and on the memories' typical-only models.
+The tile's view in the build folder was first written from its placed database. Its clock pin then carries the tile's unbuffered clock net, so the top's first clock tree saw partition pins 1,188 to 6,574 ps late and a tree path of 5,401 ps, and no balance could be judged. Until the routed views arrived, ``make clocked-views-top`` wrote an abstract and one timing model per corner from the tile's global-routed database, with placement estimates of its wires (``flow/rsm_top/clocked_views.tcl``). That estimate put the tile's insertion about 100 ps above its routed view's, so the tree below was built again, from synthesis, once both partitions' routed views existed. Every figure rests on the memories' typical-only models.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +19,10 @@ The tile's view in the build folder was written from its placed database. Its cl
      - global-routed database, estimated wires
      - 212.3 to 324.5
      - 132.3 to 229.3
+   * - ``rsm_tile``
+     - routed database, extracted wires
+     - 132.6 to 197.0
+     - 74.6 to 111.1
    * - ``rsm_reporter``
      - routed database, extracted wires
      - 80.6 to 165.8
@@ -40,33 +44,35 @@ A tree that the builder made for the channel stage alone placed its first buffer
 Balance
 -------
 
-``make clock-balance-top``, one corner a session, on the database after the clock tree and its repair, with clock wires estimated on M5 and without the derates:
+``make clock-balance-top``, one corner a session, on the database after the clock tree and its repair, with clock wires estimated on M5 and without the derates, on the partitions' routed views:
 
 .. code-block:: text
 
-   fast corner: top registers on core_clk, mean arrival 354.8 ps over 1612, without derates
+   fast corner: top registers on core_clk, mean arrival 269.7 ps over 1612, without derates
    partition        pin ps  inside ps    regs ps  vs top ps
-   u_reporter        295.2       68.8      364.1       +9.3
-   u_tile0           170.8      180.8      351.6       -3.2
-   u_tile1           182.9      180.8      363.7       +8.9
-   u_tile2           183.5      180.8      364.3       +9.5
-   u_tile3           173.1      180.8      353.9       -0.9
+   u_reporter        209.9       68.8      278.7       +9.0
+   u_tile0           175.4       92.9      268.3       -1.4
+   u_tile1           174.6       92.9      267.5       -2.2
+   u_tile2           174.6       92.9      267.5       -2.2
+   u_tile3           178.4       92.9      271.2       +1.5
 
-   slow corner: top registers on core_clk, mean arrival 614.4 ps over 1612, without derates
+   slow corner: top registers on core_clk, mean arrival 465.7 ps over 1612, without derates
    partition        pin ps  inside ps    regs ps  vs top ps
-   u_reporter        503.7      123.2      626.9      +12.5
-   u_tile0           275.1      268.4      543.5      -70.9
-   u_tile1           319.0      268.4      587.4      -27.0
-   u_tile2           319.8      268.4      588.2      -26.2
-   u_tile3           286.6      268.4      555.0      -59.4
+   u_reporter        355.0      123.2      478.3      +12.6
+   u_tile0           282.4      164.8      447.2      -18.5
+   u_tile1           302.8      164.8      467.6       +1.9
+   u_tile2           302.9      164.8      467.7       +2.0
+   u_tile3           294.4      164.8      459.2       -6.4
 
-The partitions' registers meet the top's within 10 ps at the fast corner. At the slow corner the tiles' registers come 26 to 71 ps before the top's, which costs setup on paths from the top into the tiles and leaves paths from the tiles into the top that much more hold. The price of the balance is insertion: the top's registers now arrive 614 ps after the clock pin at the slow corner, where the tree alone took 280 ps, because every branch waits for the latest leg plus a tile's own 268 ps. ``cfg_clk`` has no partition, and its 107 registers arrive at 168 ps (slow) and 86 ps (fast).
+The partitions' registers meet the top's within 10 ps at the fast corner and within 19 ps at the slow one. The top's registers arrive 466 ps after the clock pin at the slow corner, where the register tree alone took 281 ps, because every branch waits for the latest leg plus a partition's own insertion. The chains hold 8 buffers ahead of the band's tree, 6 ahead of the channel stage's leg, 6 ahead of the reporter's and of tiles 1 and 2, and 2 ahead of tiles 0 and 3. ``cfg_clk`` has no partition, and its 107 registers arrive at 169 ps (slow) and 86 ps (fast).
+
+On the tile's estimated view the same flow had balanced the fast corner within 10 ps too, but at 355 ps, and left the tiles 26 to 71 ps early at the slow corner with the top's registers at 614 ps.
 
 Constraints and repair
 ----------------------
 
 Before the chains were set at the fast corner, the worst hold misses ran from tile 3's read data into the register master (-70 ps). About half of that was the 10% derate that the SDC gave the partitions' cells on top of the 5% of the top's own cells. The partitions' views have a slow, a fast and a typical corner, and every partition port is a flop next to its pin, so their arcs run through kit cells only. The partitions now take the same 5% as the top's cells. Their memories keep their 10% inside the partitions.
 
-Hold repair after the tree, at both corners with a margin of 10 ps, found 354 endpoints and added 804 buffers. Setup repair found nothing to repair. A margin of 15 ps put a hold buffer on nearly every scan chain link (1,718 endpoints below 15 ps, 1,146 of them scan inputs). The flow's own report of the tree stage is taken before its ``POST_CTS_TCL`` and shows the slack of the unbalanced tree (-272 ps), so the figures of this stage come from the reports above and the global route that follows.
+Hold repair after the tree, at both corners with a margin of 10 ps, found 350 endpoints and added 648 buffers on the routed views (354 and 804 on the tile's estimated view). Setup repair found nothing to repair. A margin of 15 ps put a hold buffer on nearly every scan chain link (1,718 endpoints below 15 ps, 1,146 of them scan inputs). The flow's own report of the tree stage is taken before its ``POST_CTS_TCL`` and shows the slack of the unbalanced tree (-272 ps), so the figures of this stage come from the reports above and the global route that follows.
 
 Not checked: the tree with routed wires (see *Top, routing*), the fast corner's balance with the tile's routed view, and flat timing across the levels.

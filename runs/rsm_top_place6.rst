@@ -52,4 +52,16 @@ Two constraints changed with the scan flops in. With ``scan_en`` free in the flo
      - none
      - 2 (1,608 and 103 flops)
 
+On the partitions' routed views
+-------------------------------
+
+The tile's routed views arrived at 06:32, and the top was placed again from synthesis on both partitions' routed views (``make place-top NUM_CORES=4``). The tile's outline and pins are unchanged. The figures barely move:
+
+.. code-block:: text
+
+   place_repair_timing__timing__setup__ws: 78.9561
+   place_repair_timing__timing__hold__ws: 2.81843
+   rpt_ outputs                   49       96.5  rpt_data[63]
+   check_revb_ports: PASS at 685 ps
+
 Not checked here: the chains in simulation (``make check-scan-BLOCK`` covers the partitions' two chains only), and the clock tree, which follows in *Top, clock tree and routing*.

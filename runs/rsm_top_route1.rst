@@ -1,7 +1,7 @@
 Top, routing
 ============
 
-This run took the top from its balanced clock tree (*Top, clock tree*) into routing. It reached global routing and was stopped in the first iteration of detailed routing, so the top has no routed database, no fill, no GDS and no sign-off run on a layout yet. The flow is ``make final-top``, which runs the top's own global routing script (``flow/rsm_top/global_route.tcl``) and then the flow's detailed routing, fill, final report and GDS.
+This run took the top from its balanced clock tree (*Top, clock tree*) into routing, first on the tile's estimated view and then on both partitions' routed views. It reached global routing and was stopped in the first iteration of detailed routing, so the top has no routed database, no fill, no GDS and no sign-off run on a layout yet. The flow is ``make final-top``, which runs the top's own global routing script (``flow/rsm_top/global_route.tcl``) and then the flow's detailed routing, fill, final report and GDS.
 
 .. image:: rsm_top_route1.png
 
@@ -89,6 +89,20 @@ With those guides the detailed router reported 24,615 violations at 10% of its f
      - 24,615 (stopped)
 
 A last experiment took all capacity off M3 and M5 for the whole block, in the first pass only. The crossings then went to M7 (``rpt_data[27]`` rose on M7 over tile 2), but M7 alone could not carry every vertical run of the band as well and overflowed by 98,497 (111,431 in all). M7 over the partitions is therefore usable, and the router's assignment of crossings to M3 and M5 there is the fault.
+
+On the partitions' routed views
+-------------------------------
+
+After the clock tree on the routed views (*Top, clock tree*), ``make grt-top`` gave much the same picture: 101,243 of overflow, 70,698 of it on M5 and 20,928 on M3, with M7 at 2.4% use. The worst setup path is now ``scan_out[0]`` at -73.4 ps in the flow's mode, where ``func`` holds scan data to the record budget of 500 ps. Chain 0 ends at ``u_channel_stage/id_data_out[50]`` in the channel south of tile 0, about 160 um and a crossing of tile 1 from its pin on the west edge of the band. Stitching the chain so that it ends in the band next to its pin would remove that path and has not been done.
+
+.. code-block:: text
+
+   worst slack max -70.96
+   worst slack min -6.96
+   check_revb_ports: 5_1_grt.odb, clock tree 1, routed 0
+   rpt_ inputs                    11       60.2  u_report_output/word_credit$_SDFF_PN0_/D
+   rpt_ outputs                   49       87.2  rpt_data[45]
+   check_revb_ports: PASS at 685 ps
 
 What remains is to make the global router use M7 across the partitions. Candidates not yet tried are a global-routing grid fine enough that the partitions' edges fall on cell boundaries, layer adjustments that leave M3 and M5 only to the band and the channels, and buffers at both ends of every crossing so that each crossing is a straight two-pin net. None of them was measured.
 
