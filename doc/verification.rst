@@ -20,7 +20,11 @@ The generator also compares the literal-pattern DFA with a plain substring searc
    * - ``s``
      - Each of 32 byte classes enters a state of its own in both lanes, with ID lists of chosen lengths.
    * - ``big``
-     - 1,024 IDs in one state of each lane.
+     - IDs 0 to 2,047, 1,024 in one state of each lane, a state of each lane that lists the same 1,024 again, and states whose count ends inside a list word with valid slots after it.
+   * - ``big_high``
+     - The same with IDs 2,048 to 4,095.
+   * - ``chain``
+     - A chain of 96 states in each lane, stepped by the same byte value, on which one lane lists one of four IDs and the other a slot whose valid bit is 0.
    * - ``v``
      - All 256 states in both lanes, four IDs per state in lane 0 and six in lane 1, so every first entry stalls the tile for one cycle.
 
@@ -34,7 +38,7 @@ The scoreboard groups report words by record number. Each record must give exact
 Runs
 ----
 
-The twelve sign-off runs are selected by plusargs. All twelve passed in ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit 5d9c7c0 and the testbench of commit 277453f, with 7.1 s of simulation together.
+The twelve sign-off runs are selected by plusargs. All twelve passed in ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit 5d9c7c0 and the testbench and cases of commit d023736, with 9.8 s of simulation together (3.6 s of it in the stalls run).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +53,7 @@ The twelve sign-off runs are selected by plusargs. All twelve passed in ``signof
      - Records sent alone on an idle block, each of which must end exactly its byte count plus its stall cycles after its first beat, plus a delay of its tile that the first four records measure. Long lists in lane 0, in lane 1 and in both lanes on one byte, mixed multi-ID records, and rule set ``v`` with every state entered on 127 bytes in a row in both lanes.
      - pass
    * - ``test=backpressure``
-     - ``rpt_ready`` held low until the input stops, then random, with ``QUEUE_LEVELS`` checked, and records of eight IDs a byte that drive every tile past the dedup rate.
+     - Rule set ``chain`` on records that need 0.9 of each tile's dedup rate and 0.28 report words a cycle, which must scan at 3,200 MB/s. Then ``rpt_ready`` held low until the input stops, then random, with ``QUEUE_LEVELS`` checked, and records of eight IDs a byte that drive every tile past the dedup rate.
      - pass
    * - ``test=tables``
      - Readback of every table type in all four tiles, staging order, broadcast writes, a broadcast refused while one tile's lane holds a record, and the SLVERR cases.
@@ -67,7 +71,7 @@ The twelve sign-off runs are selected by plusargs. All twelve passed in ``signof
      - Empty records, trailing null beats, null bytes inside beats, partial last beats, and a match on a record's last byte with and without a stall on the next first byte.
      - pass
    * - ``test=dedup``
-     - IDs 5 and 7 of one bitmap word in every order across records that reuse a bitmap, and 2,048 distinct IDs in one record.
+     - IDs 5 and 7 of one bitmap word in every order across records that reuse a bitmap, counts that end inside a list word, 2,048 distinct IDs in one record, and every ID of 0 to 4,095 met twice in one record, on both bitmaps of every tile.
      - pass
    * - ``test=align``
      - A core reset while the source holds the rest of a record, then ``CTRL.ALIGN``, and ``ALIGN`` set at a record boundary.
@@ -78,7 +82,7 @@ The twelve sign-off runs are selected by plusargs. All twelve passed in ``signof
 
 The core_reset run fails unless some core reset found ``rec_tready``, ``rpt_valid`` and an AXI4-Lite ready output high, and the cfg_reset run fails unless some configuration reset found an AXI4-Lite ready output high, so that the checks at the reset pin cannot pass on outputs that were already low.
 
-The sign-off runs number at most 1,384 records after a core reset, so bits 11 to 31 of the record number are 0 in every word that they check. A thirteenth run, ``test=numbers``, sets bits 11 to 20 as well. It sends 2^20 empty records with every lane disabled, each of which must end exactly once with a count of 0, and then the framing records, numbered from 2^20, with ``rpt_ready`` random. Each record takes two cycles of the record bus at the least (its header beat and its own beat), so the run takes 2.1 million cycles and 12 to 15 s, more than the twelve sign-off runs together. It is therefore started by hand and is not among them. It passed on commit 277453f and failed on copies of the report output stage whose first output register never drives ``rpt_data`` bit 48 or bit 47. Bits 21 to 31 are not checked by any run.
+The sign-off runs number at most 1,384 records after a core reset, so bits 11 to 31 of the record number are 0 in every word that they check. A thirteenth run, ``test=numbers``, sets bits 11 to 20 as well. It sends 2^20 empty records with every lane disabled, each of which must end exactly once with a count of 0, and then the framing records, numbered from 2^20, with ``rpt_ready`` random. Each record takes two cycles of the record bus at the least (its header beat and its own beat), so the run takes 2.1 million cycles and 12 to 15 s, more than the twelve sign-off runs together. It is therefore started by hand and is not among them. It passed on commit 277453f and again on the testbench of commit d023736, and failed on copies of the report output stage whose first output register never drives ``rpt_data`` bit 48 or bit 47. Bits 21 to 31 are not checked by any run.
 
 The end count cannot reach its saturation value of 4,095 through the ports, because two lanes list at most 2,048 distinct IDs. Saturation is therefore not checked.
 
@@ -134,7 +138,7 @@ Coverage and mutants
    * - line coverage
      - at least 90%
      - 99.4%
-     - ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants``, RTL of commit 5d9c7c0, testbench of commit 277453f
+     - ``signoff run signoff/rsm_top.toml --only lock,design,bench,coverage,mutants``, RTL of commit 5d9c7c0, testbench and cases of commit d023736
    * - branch coverage
      - at least 90%
      - 98.9%
@@ -153,7 +157,7 @@ The lines and branches not reached are in the AXI4-Lite slave (a core reset that
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-Six mutants survived the latest mutant run. Both bars were met with them.
+Six mutants survived the top's latest mutant run, the same six as with the testbench of commit 277453f. Both bars were met with them.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +182,90 @@ Six mutants survived the latest mutant run. Both bars were met with them.
      - Seen at the ports only as timing that the specification leaves open. The unpacker reads its record buffer under the same condition either way and scans the same bytes at one a cycle, but a beat that finds the unpacker empty reaches the scan one cycle later, and the bytes and credits behind it follow one cycle later until the unpacker runs empty again. The delay is one cycle at most and does not add up. The specification gives no latency for a tile, whose delay already differs between tiles (25 cycles for tile 0 and 23 for the others in the stalls run), and lets timing decide which tile takes a record. Applied by hand to all four tiles, the change passed all twelve runs with unchanged workload figures, and the stalls run measured every tile one cycle slower (26, 24, 24 and 24 cycles).
 
 Earlier mutant runs left two first-visit filter mutants, a reset synchronizer whose second stage had no reset, and the report output stage's first out-of-reset low as survivors. The stalls run with rule set ``v``, the checks at the reset pins and the short core resets of the core_reset run were added for them, and the same changes applied by hand then failed the runs. The short core resets also showed two real faults, in the distributor and the report output stage, which counted an out-of-reset low that was not a real observation and so took credits of the old epoch. Both are fixed (commits 4835fe7 and e9f131b).
+
+Mutants at the partition levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configurations of ``rsm_reporter`` and ``rsm_tile`` draw their own mutants, 30 over the partition's RTL and 20 in its control logic, and run the top-level testbench around the partition with the mutant in place. Each partition's design file holds its own list of runs, the top's twelve less ``test=random +seed=2``. A mutant of the tile is in all four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants over all modules
+     - mutants in control logic
+     - lines and branches
+     - run
+   * - reporter
+     - 27 of 30, at least 26
+     - 17 of 20, at least 14
+     - 100%, 100%
+     - ``signoff run signoff/rsm_reporter.toml --only lock,design,bench,coverage,mutants``, RTL of commit 5d9c7c0, testbench and cases of commit d023736
+   * - tile
+     - 29 of 30, at least 26 (one more set aside)
+     - 19 of 20, at least 14 (one more proved equivalent)
+     - 100%, 100%
+     - ``signoff run signoff/rsm_tile.toml --only lock,design,bench,coverage,mutants``, the same commits
+
+The reporter's first run at its own level, with the testbench of commit 277453f, caught 23 of 30 and 17 of 20. Four of its survivors slowed or broke the dedup in ways that no run reached, and the backpressure and dedup runs were extended for them (commit 63c71a8). The tile's run on the testbench of commit 63c71a8 then caught 27 of 30 and 19 of 20, and two of its survivors led to the ``chain`` and ``big`` changes of commit d023736. A tile run on the testbench of commit 277453f read its case files while they were being regenerated for commit 63c71a8, so its dedup runs stopped on an expectation file longer than that testbench's array, and its figures (30 of 30 and 20 of 20) do not count. For each mutant marked as caught below, its own run command was repeated on the extended testbench and failed, and the figures above come from the sign-off runs that followed. In the reporter's run the mutants check still failed on one item, because the pending list holds the row ``rsm_reporter:mutants:all``, under which nothing fails any more.
+
+.. list-table:: Reporter
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - state
+   * - 9
+     - The dedup of tile 0 admits an item only when its lookup stage is empty and its report FIFO does not hold exactly one word, so it takes one ID in two or three cycles.
+     - Caught by the backpressure run. Its ``chain`` records need 0.9 of a tile's dedup rate, and the block then scans 2,400 MB/s. Tile 0 took only 19 of the records between the marks, too few to measure, which fails the run as well.
+   * - 19
+     - The dedup of tile 2 spends one more cycle on every list word, after its last slot.
+     - Caught by the backpressure run in the same way (2,400 MB/s). Every byte of those records that sends an ID sends it in a list word of its own.
+   * - 16
+     - The dedup of tile 3 reads word 22 of either bitmap (IDs 1,408 to 1,471) as not valid when it picks an ID.
+     - Caught by the dedup run, which met IDs 1,408 to 1,471 a second time in a record and got them reported again.
+   * - 18
+     - Every write to bitmap 0 of tile 0 also writes bit 54 of the word, so adding any other ID of a word clears ID 64w+54.
+     - Caught by the dedup run, in which IDs 54, 118, 182 and the others of bit 54 were reported twice in one record.
+   * - 20
+     - The output register of the reporter clears ``rpt_data`` bit 38 (bit 26 of the record number) in every cycle without a send.
+     - Seen at no port of the block. The partition's ``rpt_valid`` is high only in the cycle after a send, when the register still holds the new word, and the report output stage of the top takes the partition's ``rpt_data`` only with ``rpt_valid``. The bit changes only while ``rpt_valid`` is low.
+   * - 24
+     - The end count of tile 0 saturates at 3,839 in place of 4,095.
+     - Seen at no port. A record has at most 2,048 distinct IDs, as given under *Runs* for the saturation value.
+   * - 29
+     - The credit register of tile 1's queue has no reset, so in the first cycle of the reporter's reset it can send one more credit, for a word read in the cycle before.
+     - Seen at no port. That credit leaves the reporter in the same cycle as the first low of ``t1_up`` and on the same path. The tile's reset starts four cycles ahead of the reporter's, and the tile counts credits only after it has seen the flag low and then high since its own reset, so it does not count a credit that comes with the flag's first low, whether it is still in reset then or has left it.
+   * - 92 (control)
+     - The second prefetch register of tile 3's queue loads the register file's read data in every cycle, not only when a read returns.
+     - Seen at no port. The register file keeps its read data until the next read, so between reads that data is the word that the last read returned, which the register already holds. The mutant proof leaves the memory out and cannot see this.
+   * - 103 (control)
+     - The dedup of tile 0 keeps every record on bitmap 0.
+     - Seen at no port. An end word clears its bitmap's word-valid flags in its lookup cycle, and the first ID of the next record is picked two cycles later at the earliest, because the tile sends a start word ahead of it. By then the last write of the record before has landed, so a single bitmap gives the same words at the same times.
+   * - 109 (control)
+     - The dedup of tile 0 reads bitmap 0 at every pick, also for records on bitmap 1.
+     - Seen at no port. The extra reads change only bitmap 0's read data, which is used only in the cycle after the pick of an ID of a record on bitmap 0, and every such pick reads it anew. The change costs power only.
+
+.. list-table:: Tile
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - state
+   * - 3
+     - Lane 1's list words without a valid slot are sent to the reporter, with a start word ahead of a record's first one, in place of being dropped.
+     - Caught by the backpressure run (2,388 MB/s). On every second ``*`` of its ``chain`` records lane 1 sends such a word, so the tile's ``id_`` link and the dedup carry half as many words again as there are IDs.
+   * - 21
+     - In lane 0, slot 2 of a state's last list word counts whenever one or two IDs are left for that word.
+     - Caught by the dedup run, where a state of rule set ``big`` that lists one ID also reported slot 2 of its word.
+   * - 8
+     - Bit 7 of lane 0's transition-bank address is inverted after the start select.
+     - Seen at no port. Table writes and reads reach the banks through the start select as well, and the hold select takes the registered bank address, so every access to either bank has bit 7 inverted. This exchanges rows 0 to 127 with rows 128 to 255 and changes no state and no table value that a port shows.
+   * - 98 (control)
+     - Lane 0's first-visit flags are updated on every byte, also in records in which the lane does not take part.
+     - Seen at no port. A lane that does not take part reports nothing, whatever its flags, and the first byte of every record in which it takes part clears them. The change costs power only.
+
+A first version of the ``chain`` section, whose records could end in a byte that sends an ID, measured 3,199.5 MB/s on the RTL, one cycle short in tile 2 over 1,639 cycles. The end word of such a record follows its last ID on the ``id_`` link and leaves at least a cycle later, and the measurement takes the earliest end of each group of eight records, so a group in which no record ends in a byte that sends nothing reads a lost cycle. The records now end in four bytes that send nothing, and the RTL measures 3,200 MB/s. The dedup run's repeated IDs reach every word and every bit of both bitmaps in each tile, because eight records in a row give each tile two records.
 
 Checks on the placed design
 ---------------------------
