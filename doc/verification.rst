@@ -265,6 +265,8 @@ The reporter's first run at its own level, with the testbench of commit 277453f,
      - Lane 0's first-visit flags are updated on every byte, also in records in which the lane does not take part.
      - Seen at no port. A lane that does not take part reports nothing, whatever its flags, and the first byte of every record in which it takes part clears them. The change costs power only.
 
+The changes of the reporter's mutants 29, 92 and 103 and the tile's 8 and 98, applied together by hand to a copy of the RTL and to every tile and every group of the reporter, passed all twelve runs on the testbench of commit d023736. With bitmap 0 alone in use, mutant 109's extra reads are those of the RTL.
+
 A first version of the ``chain`` section, whose records could end in a byte that sends an ID, measured 3,199.5 MB/s on the RTL, one cycle short in tile 2 over 1,639 cycles. The end word of such a record follows its last ID on the ``id_`` link and leaves at least a cycle later, and the measurement takes the earliest end of each group of eight records, so a group in which no record ends in a byte that sends nothing reads a lost cycle. The records now end in four bytes that send nothing, and the RTL measures 3,200 MB/s. The dedup run's repeated IDs reach every word and every bit of both bitmaps in each tile, because eight records in a row give each tile two records.
 
 Checks on the placed design
