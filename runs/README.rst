@@ -228,11 +228,11 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - `rsm_top_route1.rst <rsm_top_route1.rst>`_
    * - top route 2
      - ``rsm_top``
-     - global route on the partitions' routed views, accepted with overflow
-     - -71 (``scan_out[0]``)
-     - -71
-     - -7.0
-     - 101,243
+     - global route on the partitions' routed views, accepted with overflow; chains ending next to their pins
+     - 0 (+41)
+     - 0
+     - -4.9
+     - 101,385
      - --
      - 114,779 (66%)
      - `rsm_top_route1.rst <rsm_top_route1.rst>`_

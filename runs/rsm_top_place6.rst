@@ -1,13 +1,13 @@
 Top, placement with its scan chains
 ===================================
 
-This placement is the first of the top from the RTL whose report output stage has a reset synchronizer of its own beside the ``rpt_`` pins (commit 5d9c7c0), and the first with the top's own scan chains. The flow now swaps the top's flops to scan flops right after the floorplan (``flow/rsm_top/scan_swap.tcl``) and stitches one chain per clock domain by location once the band's groups are legal (``flow/rsm_top/scan_stitch.tcl``). The eight flops of the four reset synchronizers have asynchronous resets, which no scan flop of the kit has, so they stay off the chains.
+This placement is the first of the top from the RTL whose report output stage has a reset synchronizer of its own beside the ``rpt_`` pins (commit 5d9c7c0), and the first with the top's own scan chains. The flow now swaps the top's flops to scan flops right after the floorplan (``flow/rsm_top/scan_swap.tcl``) and stitches one chain per clock domain by location once the band's groups are legal (``flow/rsm_top/scan_stitch.tcl``). Each chain runs through bands of rows from the north and ends at the west end of its southmost band, next to its scan pins (see *Top, routing* for why). The eight flops of the four reset synchronizers have asynchronous resets, which no scan flop of the kit has, so they stay off the chains.
 
 .. code-block:: text
 
    [INFO FLW-0961] swapped 1711 flops to scan flops, kept 8 reset synchronizer flops
-   [INFO FLW-0964] scan chain 0 (core_clk): 1608 flops, ends at u_channel_stage/id_data_out\[50\]$_DFF_P_
-   [INFO FLW-0964] scan chain 1 (cfg_clk): 103 flops, ends at u_config_axil/quiet\[0\]$_SDFFE_PP0P_
+   [INFO FLW-0964] scan chain 0 (core_clk): 1608 flops, ends at u_register_master/address\[6\]$_DFFE_PP_
+   [INFO FLW-0964] scan chain 1 (cfg_clk): 103 flops, ends at u_config_axil/request_data\[8\]$_DFFE_PP_
 
 It was made with ``make place-top NUM_CORES=4 RSM_TILE_VIEWS=build/flow/rsm_top/clocked_views``. The reporter's view was the one written from its routed database. The tile had no routed view yet, and its view from placement gives an unbuffered clock net as its clock tree (0 ps shortest, 5,401 ps longest), so the tile was read from a view written from its global-routed database by ``make clocked-views-top`` (``flow/rsm_top/clocked_views.tcl``, placement estimates). Both outlines are the same as in the previous placement.
 

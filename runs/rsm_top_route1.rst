@@ -93,7 +93,7 @@ A last experiment took all capacity off M3 and M5 for the whole block, in the fi
 On the partitions' routed views
 -------------------------------
 
-After the clock tree on the routed views (*Top, clock tree*), ``make grt-top`` gave much the same picture: 101,243 of overflow, 70,698 of it on M5 and 20,928 on M3, with M7 at 2.4% use. The worst setup path is now ``scan_out[0]`` at -73.4 ps in the flow's mode, where ``func`` holds scan data to the record budget of 500 ps. Chain 0 ends at ``u_channel_stage/id_data_out[50]`` in the channel south of tile 0, about 160 um and a crossing of tile 1 from its pin on the west edge of the band. Stitching the chain so that it ends in the band next to its pin would remove that path and has not been done.
+After the clock tree on the routed views (*Top, clock tree*), ``make grt-top`` gave much the same picture: 101,243 of overflow, 70,698 of it on M5 and 20,928 on M3, with M7 at 2.4% use. The worst setup path is now ``scan_out[0]`` at -73.4 ps in the flow's mode, where ``func`` holds scan data to the record budget of 500 ps. Chain 0 ended at ``u_channel_stage/id_data_out[50]`` in the channel south of tile 0, about 160 um and a crossing of tile 1 from its pin on the west edge of the band. The chains are now stitched from the north, so that each ends at the west end of its southmost band of rows (chain 0 at ``u_register_master/address[6]``). From detailed placement on, the same flow then gave +41.3 ps of setup, -4.9 ps of hold and 101,385 of overflow at global route, and the worst path is a spare register of the record input stage.
 
 .. code-block:: text
 

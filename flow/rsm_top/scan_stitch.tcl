@@ -42,16 +42,23 @@ foreach {chain clock} {0 core_clk 1 cfg_clk} {
     utl::error FLW 963 "only [llength $flops] scan flops on $clock"
   }
 
-  # bands of rows from the south, turning at the end of every band
+  # bands of rows from the north, turning at the end of every band, so that the
+  # chain ends at the west end of its southmost band, next to its scan pins at
+  # the band's west edge; ending in tile 0's channel stage left scan_out[0]
+  # 160 um from its pin and 73 ps short at global route
+  set last_band 1000000
+  foreach flop $flops {
+    set last_band [expr {min($last_band, int([lindex $flop 2] / $row_band))}]
+  }
   set banded {}
   foreach flop $flops {
     lassign $flop inst x y
     set band [expr {int($y / $row_band)}]
-    set key [expr {$band % 2 ? -$x : $x}]
+    set key [expr {($band - $last_band) % 2 ? $x : -$x}]
     lappend banded [list $inst $band $key]
   }
   set order {}
-  foreach flop [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
+  foreach flop [lsort -integer -decreasing -index 1 [lsort -real -index 2 $banded]] {
     lappend order [lindex $flop 0]
   }
 
