@@ -238,11 +238,11 @@ All budgets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold is
      - 2.5 ns
      - 2.5 ns
 
-The ``rec_`` and ``rpt_`` ports are registered next to the pins, and ``axil_`` in the configuration block. ``rpt_valid`` and ``rec_tready`` pass one AND gate with the synchronized core reset after their flops, so that they fall with the reset pin. ``scan_en`` and ``scan_mode`` are static in functional operation and are set by case analysis in each mode.
+The ``rec_`` and ``rpt_`` ports are registered next to the pins, and ``axil_`` in the configuration block. ``rpt_valid`` and ``rec_tready`` pass one AND gate with the synchronized core reset after their flops, so that they fall with the reset pin. ``rpt_valid`` takes that reset from a reset synchronizer of its own beside the ``rpt_`` pins. ``scan_en`` and ``scan_mode`` are static in functional operation and are set by case analysis in each mode.
 
 The partition budgets are the same in both revisions. Each partition port is on ``core_clk`` and is given 600 ps outside each way, counted from the mean clock arrival at the partition's registers. Their derivation, with the port legs measured at placement, is given in *Design plan*, section Timing.
 
-In the top's placement with the port registers, at the slow corner with ideal clocks, every port met its base budget, ``rpt_valid`` by 1 ps. At the revision B budget of 685 ps the ``rec_`` and ``rpt_`` inputs pass with 354 and 142 ps to spare, and ``rpt_valid`` misses by 124 ps on the path from the reset synchronizer through its reset gate (run record *Top, placement with the port registers*).
+At the revision B budget of 685 ps, the top's global routing gives the ``rpt_`` inputs 60.2 ps and outputs 87.2 ps to spare, and the ``rec_`` ports pass too (run record *Top, routing*). Before ``rpt_valid`` had its own reset synchronizer, it missed that budget by 124 ps on the path from the band's reset synchronizer (*Top, placement with the port registers*).
 
 Revision B changes
 ------------------
@@ -278,7 +278,7 @@ Revision B changes
      - as built
      - at most 3% of each added or moved
 
-The base was meant to hold its ``rec_`` and ``rpt_`` port paths to 685 ps from the first placed run, so that the ECO moves pins and buffers only. The revision B port check (``scripts/check_revb_ports.tcl``) runs on the placed top and fails today on ``rpt_valid``, as given under `Boundary timing`_. A reset flop local to the report output stage would shorten that path, and has not been made. Revision B has its own sign-off run with the same limits, which has not been set up yet.
+The base was meant to hold its ``rec_`` and ``rpt_`` port paths to 685 ps from the first placed run, so that the ECO moves pins and buffers only. The revision B port check (``scripts/check_revb_ports.tcl``) passes on the placed and the global-routed top, as given under `Boundary timing`_. Revision B has its own sign-off run with the same limits, which has not been set up yet.
 
 The move of the ``rpt_`` pins is open. The edge under the notch lies inside the top's die rectangle, because the outline is built as the full rectangle with the quarter blocked. The pin placer puts pins only on the die boundary, so it cannot place the ``rpt_`` pins there. Revision B therefore needs a true L-shaped outline or another way to put pins on that edge, and none has been chosen or tried.
 

@@ -383,7 +383,7 @@ All figures hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and
 
 Port budgets count from the mean clock arrival at the registers. The time left inside the block at a port is the period less the outside budget and the setup uncertainty. For the ``rec_`` ports it is 1,250 - 500 - 40 = 710 ps, for the ``rpt_`` ports 650 ps and for the ``axil_`` ports 2,500 - 1,000 - 75 = 1,425 ps. Revision B leaves 525 ps at the ``rec_`` and ``rpt_`` ports.
 
-Every level has been placed and timed at placement with ideal clocks, and none has a clock tree or routing yet. The worst setup slacks after timing repair at placement are +173 ps in the tile (*Tile, second placement*), +209 ps in the reporter (*Reporter, fourth placement*) and +1 ps in the top (*Top, placement with the port registers*). The top's worst path is ``rpt_valid``, from the core reset synchronizer through the reset gate after its flop, and every port meets its base budget. The ``rec_`` and ``rpt_`` inputs go straight into flops at their pins (see `Revision B`_).
+Both partitions are routed, with +131 ps (tile) and +321 ps (reporter) of setup slack at sign-off (*Tile, detailed routing to the final database*, *Reporter, detailed routing to the final database*). The top has a clock tree balanced against the partitions' views and reaches global routing with +41.3 ps (*Top, routing*), but is not yet routed. The ``rec_`` and ``rpt_`` inputs go straight into flops at their pins (see `Revision B`_).
 
 State loop
 ~~~~~~~~~~
@@ -467,7 +467,7 @@ The chip top's revised floorplan sets the record interface to 685 ps each way an
 - No cycle is added.
 - At most 3% of the reporter's and of the top's cells are added or moved (about 530 of the reporter's 17,675 placed cells and about 190 of the top's 6,260).
 
-The base is built for it. The report output stage stands at the band's east end, where both the south pins and the notch-edge pins are within reach. The channel beside the reporter and the notch band carry the new route, and the top's flow places clusters of spare cells in the band and the notch band after global placement. The ``rec_`` and ``rpt_`` port paths were meant to meet 685 ps from the first placed run, so that the ECO moves pins and buffers only. They do not yet. In the top's placement with the port registers the revision B port check (``scripts/check_revb_ports.tcl``) passes on every input, and fails on ``rpt_valid`` by 124 ps, whose reset gate is driven from the reset synchronizer in the middle of the band (*Top, placement with the port registers*). A reset flop local to the report output stage is the planned fix and has not been made.
+The base is built for it. The report output stage stands at the band's east end, where both the south pins and the notch-edge pins are within reach. The channel beside the reporter and the notch band carry the new route, and the top's flow places clusters of spare cells in the band and the notch band after global placement. The ``rec_`` and ``rpt_`` port paths meet 685 ps in the base, so that the ECO moves pins and buffers only. ``rpt_valid`` takes its reset gate from a reset synchronizer of the report output stage's own, beside the pins. The revision B port check (``scripts/check_revb_ports.tcl``) passes at the top's placement and global routing (*Top, placement with its scan chains*, *Top, routing*).
 
 The notch edge lies inside the top's die rectangle, where the pin placer cannot put pins, so revision B also needs another way to place the ``rpt_`` pins there. This is open, and *Integration notes*, section Revision B changes, gives the details.
 

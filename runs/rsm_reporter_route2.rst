@@ -58,7 +58,7 @@ The drop is over the 1% limit on both rails:
 
 The grid is fed at the 99 points of each net where the top's M7 straps, every 20 um, cross the block's M6 straps. The worst point is a dedup bitmap memory, whose M4 supply bars are reached only from the M5 straps above. The block's M5 straps are 0.12 um wide at a 5.4 um pitch, and M6 0.288 um, which is not enough at this feed. A grid with more metal has not been tried, since it reopens the floorplan.
 
-At the reporter's own level the mutants check draws its 30 mutants from the reporter's RTL alone, and the top-level bench catches 23 (at least 26 needed). The survivors are listed in the run's ``mutants/mutants.csv`` and are being studied for better tests.
+At the reporter's own level the mutants check draws its 30 mutants from the reporter's RTL alone, and the top-level bench caught 23 (at least 26 needed). With the backpressure and dedup runs extended since (commit d023736), the function checks alone catch 27 of 30 and 17 of 20 in control logic (doc/verification.rst).
 
 Three items fail in ``electrical``:
 

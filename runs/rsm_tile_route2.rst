@@ -46,7 +46,7 @@ Sign-off
    * - router markers
      - 2
 
-The run ends in SIGNOFF FAIL with 22 checks passed, among them placement, grid, drc (on the deck's sample of windows), lvs, clocks, crossings, equiv, rtl, power and mutants. Six fail:
+The run ends in SIGNOFF FAIL with 22 checks passed, among them placement, grid, drc (on the deck's sample of windows), lvs, clocks, crossings, equiv, rtl and power. Its mutants check passed too, but does not count, because the cases were regenerated during the run and the dedup test then failed on every mutant for a reason of its own. The function checks alone, run again on the settled testbench and cases (commit d023736), catch 29 of 30 mutants and 19 of 20 in control logic. Six checks fail:
 
 .. code-block:: text
 

@@ -106,4 +106,4 @@ After the clock tree on the routed views (*Top, clock tree*), ``make grt-top`` g
 
 What remains is to make the global router use M7 across the partitions. Candidates not yet tried are a global-routing grid fine enough that the partitions' edges fall on cell boundaries, layer adjustments that leave M3 and M5 only to the band and the channels, and buffers at both ends of every crossing so that each crossing is a straight two-pin net. None of them was measured.
 
-Not checked: detailed routing, fill, the final report and drop analysis, the GDS and everything that sign-off judges on them. The partitions' GDS are not merged yet, since the tile has no final layout.
+Not checked: detailed routing, fill, the final report and drop analysis, the GDS and everything that sign-off judges on them. The partitions' GDS have not been merged with the top's yet.

@@ -11,10 +11,10 @@ The partitions' figures come from their first routed databases and the sign-off 
 | target | required | measured | run |
 |---|---|---|---|
 | scan rate | at least 3,200 MB/s | 3,200 MB/s | testbench `test=workload` (doc/verification.rst) |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps with 40 ps uncertainty | +131 ps tile, +321 ps reporter (sign-off, extracted); +21 ps top at global route | rsm_tile_route2, rsm_reporter_route2, rsm_top_route1 |
-| hold, 10 ps uncertainty | not negative at any corner | -3.9 ps tile (three `scan_in[0]` paths at FF), +12.1 ps reporter (sign-off); -4.4 ps top at global route | same records |
-| `rec_` ports | 500 ps each way | met at 685 ps at the top's global route: inputs +237 ps, `rec_tready` +154 ps | rsm_top_route1 |
-| `rpt_` ports | 560 ps each way | met at 685 ps at the top's global route: inputs +46 ps, outputs +75 ps | rsm_top_route1 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps with 40 ps uncertainty | +131 ps tile, +321 ps reporter (sign-off, extracted); +41.3 ps top at global route | rsm_tile_route2, rsm_reporter_route2, rsm_top_route1 |
+| hold, 10 ps uncertainty | not negative at any corner | -3.9 ps tile (three `scan_in[0]` paths at FF), +12.1 ps reporter (sign-off); -4.9 ps top at global route | same records |
+| `rec_` ports | 500 ps each way | met at 685 ps at the top's first global route: inputs +237 ps, `rec_tready` +154 ps | rsm_top_route1 |
+| `rpt_` ports | 560 ps each way | met at 685 ps at the top's global route: inputs +60.2 ps, outputs +87.2 ps | rsm_top_route1 |
 | `axil_` ports | 1,000 ps each way | met at placement | rsm_top_place6 |
 | SLVT share | at most 35% of cells | 8.2% tile, 4.1% reporter (final), 0% top (placed) | runs/checks.rst |
 | utilization | tile 52%, reporter 54% | 54.6% tile, 59.2% reporter (final) | rsm_tile_route2, rsm_reporter_route2 |
@@ -35,7 +35,7 @@ Closed: the specification (doc/), the reference model and the self-checking test
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is placed, has a clock tree balanced against the partitions' views and reaches global routing, but the global router puts long vertical runs over the partitions on layers that they block (99,027 of overflow), and detailed routing was stopped in its first iteration. The top has no routed database, GDS or sign-off run on a layout (runs/rsm_top_route1.rst).
+- The top is placed, has a clock tree balanced against the partitions' views and reaches global routing, but the global router puts long vertical runs over the partitions on layers that they block (101,385 of overflow), and detailed routing was stopped in its first iteration. The top has no routed database, GDS or sign-off run on a layout (runs/rsm_top_route1.rst).
 - Tile: two M4 router markers at the pointer memories, -3.9 ps of hold from `scan_in[0]`, slew up to 0.388 ns on wide nets against 0.32 ns, 1.2% drop, and one gate-level test that must be run again on the settled testbench.
 - Reporter: slew at tile 2's input buffers, which the placer had pulled 128 um from their pins, `scan_out[0]` without a buffer of its own, 2.7% drop, utilization 59.2%, and its own mutants (23 of 30).
 - The second pass of the partition flow (port buffers at their pins, memory clocks balanced, a scan output buffer) has run to global routing in the tile (runs/rsm_tile_pass2.rst) and through detailed routing in the reporter (runs/rsm_reporter_pass2.rst). It is not yet the base that the top reads.
