@@ -146,6 +146,26 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - 5,729 (59.2%)
      - `rsm_reporter_route2.rst <rsm_reporter_route2.rst>`_
+   * - tile pass 2
+     - ``rsm_tile``
+     - second-pass flow, global route
+     - 0 (+9.6)
+     - 0
+     - --
+     - 0
+     - --
+     - 13,878 (54%)
+     - `rsm_tile_pass2.rst <rsm_tile_pass2.rst>`_
+   * - reporter pass 2
+     - ``rsm_reporter``
+     - second-pass flow, GDS, sign-off run
+     - 0 (+283 at sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0
+     - (58.4%)
+     - `rsm_reporter_pass2.rst <rsm_reporter_pass2.rst>`_
    * - top place 1
      - ``rsm_top``
      - detailed placement on box views; pins and regions wrong
