@@ -22,7 +22,7 @@ The partitions' figures come from their first routed databases and the sign-off 
 | static IR drop | top 2%, each partition 1% | 1.2% tile, 2.7% reporter; top not run | rsm_tile_route2, rsm_reporter_route2 |
 | memory clocks against their registers | balanced | +35 to +88 ps tile, -52 to +36 ps reporter; second pass -3.1 to +7.6 ps and -9.8 to +14.4 ps | runs/checks.rst, rsm_tile_pass2, rsm_reporter_pass2 |
 | line and branch coverage | at least 90% | 99.4% lines, 98.9% branches (top) | `signoff run --only coverage` (doc/verification.rst) |
-| mutants | 26 of 30, and 14 of 20 in control logic, at each level | top 28/30 and 16/20; tile passes; reporter 23/30 | doc/verification.rst, rsm_tile_route2, rsm_reporter_route2 |
+| mutants | 26 of 30, and 14 of 20 in control logic, at each level | top 28/30 and 16/20, tile 29/30 and 19/20, reporter 27/30 and 17/20, on the testbench of d023736 | doc/verification.rst |
 | cells | tile 21,000, reporter 20,000, top 10,000 (estimates) | 45,205 tile, 21,489 reporter placed at the final stage; 7,357 top | rsm_tile_route2, rsm_reporter_route2, rsm_top_place5 |
 
 ## Status
@@ -37,9 +37,9 @@ Open, each with its figure in `signoff/pending`:
 
 - The top is placed, has a clock tree balanced against the partitions' views and reaches global routing, but the global router puts long vertical runs over the partitions on layers that they block (101,385 of overflow), and detailed routing was stopped in its first iteration. The top has no routed database, GDS or sign-off run on a layout (runs/rsm_top_route1.rst).
 - Tile: two M4 router markers at the pointer memories, -3.9 ps of hold from `scan_in[0]`, slew up to 0.388 ns on wide nets against 0.32 ns, 1.2% drop, and one gate-level test that must be run again on the settled testbench.
-- Reporter: slew at tile 2's input buffers, which the placer had pulled 128 um from their pins, `scan_out[0]` without a buffer of its own, 2.7% drop, utilization 59.2%, and its own mutants (23 of 30).
-- The second pass of the partition flow (port buffers at their pins, memory clocks balanced, a scan output buffer) has run to global routing in the tile (runs/rsm_tile_pass2.rst) and through detailed routing in the reporter (runs/rsm_reporter_pass2.rst). It is not yet the base that the top reads.
-- Flat timing misses hold between tile 3 and the reporter on the top's clock-tree database, and the top's scan chains are not simulated. The revision B ECO has not started, and revision B's pins under the notch need an outline that the pin placer can reach.
+- Reporter: slew at tile 2's input buffers, which the placer had pulled 128 um from their pins, `scan_out[0]` without a buffer of its own, 2.7% drop and utilization 59.2%.
+- The second pass of the partition flow (port buffers at their pins, memory clocks balanced, a scan output buffer) has run to global routing in the tile (runs/rsm_tile_pass2.rst) and to GDS and a sign-off run in the reporter (runs/rsm_reporter_pass2.rst), where it cleared the far-input slews and left 5 pins within 5 ps of the limit. It is not yet the base that the top reads.
+- Flat timing missed hold between tile 3 and the reporter on the top's first clock tree, before that tree was balanced against the partitions' routed views, and has not run since. The top's scan chains are not simulated. The revision B ECO has not started, and revision B's pins under the notch need an outline that the pin placer can reach.
 
 ## Use
 
