@@ -63,6 +63,6 @@ and ``record``, for want of a row in ``runs/signoff.csv``.
 - Hold misses by 3.9 ps at FF on three paths from ``scan_in[0]`` straight into the first flop of a chain. The flow repaired hold with a margin of 15 ps, and why these three paths escaped has not been traced.
 - The slew misses are at OAI22 inputs on wide nets that a BUFx24 from placement repair drives. The flow's design repair left them, and a slew margin in that repair is the planned fix.
 - The drop is 1.2% against 1% at a pointer memory, with the grid fed every 40 um where the top's M7 straps cross. The reporter misses by more (*Reporter, detailed routing to the final database*).
-- The dedup test's gate-level runs read a case file that had grown beyond the array of the testbench that was compiled earlier in the same run. The run has not been repeated on the settled testbench.
+- The dedup test's gate-level runs read a case file that had grown beyond the array of the testbench that was compiled earlier in the same run. ``signoff run signoff/rsm_tile.toml --only gatesim`` on the settled testbench (commit d023736) then passed all 22 items, every test on the synthesized and the final netlist from three random starts and from all ones, in 38 minutes on two threads.
 
 Not checked here: the memories' clock balance, which is unchanged from the first routing run (up to 88 ps after the registers' mean with the final SPEF, runs/checks.rst), and why the 32 inputs whose first cell stands more than 30 um (up to 143 um) from the pin are not flagged, where the reporter's are.

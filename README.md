@@ -36,7 +36,7 @@ Closed: the specification (doc/), the reference model and the self-checking test
 Open, each with its figure in `signoff/pending`:
 
 - The top is placed, has a clock tree balanced against the partitions' views and reaches global routing, but the global router puts long vertical runs over the partitions on layers that they block (101,385 of overflow), and detailed routing was stopped in its first iteration. The top has no routed database, GDS or sign-off run on a layout (runs/rsm_top_route1.rst).
-- Tile: two M4 router markers at the pointer memories, -3.9 ps of hold from `scan_in[0]`, slew up to 0.388 ns on wide nets against 0.32 ns, 1.2% drop, and one gate-level test that must be run again on the settled testbench.
+- Tile: two M4 router markers at the pointer memories, -3.9 ps of hold from `scan_in[0]`, slew up to 0.388 ns on wide nets against 0.32 ns, and 1.2% drop. Gate-level simulation passes on the settled testbench.
 - Reporter: slew at tile 2's input buffers, which the placer had pulled 128 um from their pins, `scan_out[0]` without a buffer of its own, 2.7% drop and utilization 59.2%.
 - The second pass of the partition flow (port buffers at their pins, memory clocks balanced, a scan output buffer) has run to global routing in the tile (runs/rsm_tile_pass2.rst) and to GDS and a sign-off run in the reporter (runs/rsm_reporter_pass2.rst), where it cleared the far-input slews and left 5 pins within 5 ps of the limit. It is not yet the base that the top reads.
 - Flat timing missed hold between tile 3 and the reporter on the top's first clock tree, before that tree was balanced against the partitions' routed views, and has not run since. The top's scan chains are not simulated. The revision B ECO has not started, and revision B's pins under the notch need an outline that the pin placer can reach.
