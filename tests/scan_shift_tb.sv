@@ -1,27 +1,39 @@
 `timescale 1ns/1ps
 
-// BLOCK names the partition; chain lengths and polarities come as plusargs
+// BLOCK names the level and CHAINS its number of chains; CFG_CLK and
+// SCAN_MODE connect those ports; chain lengths and polarities come as plusargs
 module scan_shift_tb;
 
-  localparam int CHAINS = 2;
+  localparam int CHAINS = `CHAINS;
   localparam int MAX_BITS = 1 << 16;
 
   logic              core_clk = 1'b0;
   logic              core_rst_n = 1'b1;
+  logic              cfg_clk = 1'b0;
+  logic              cfg_rst_n = 1'b1;
   logic              scan_en = 1'b1;
+  logic              scan_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
   `BLOCK u_block (
     .core_clk  (core_clk),
     .core_rst_n(core_rst_n),
+`ifdef CFG_CLK
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+`endif
+`ifdef SCAN_MODE
+    .scan_mode (scan_mode),
+`endif
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
 
-  // shift clock at 100 MHz
+  // shift clocks at 100 MHz, in phase
   always #5 core_clk = ~core_clk;
+  always #5 cfg_clk = ~cfg_clk;
 
   int  length [CHAINS];
   int  invert [CHAINS];

@@ -1,7 +1,7 @@
 # the project's own checks of targets that sign-off does not measure
 CHECKS_BUILD = build/checks
 
-.PHONY: check-four-state check-channels-top check-flat-timing
+.PHONY: check-four-state check-channels-top check-flat-timing check-scan-rsm_top
 
 # threshold voltage share of one level, on the database that CHECKED names
 check-slvt-%:
@@ -19,6 +19,17 @@ check-four-state:
 check-scan-%:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(call results,$*)/$(CHECKED).odb --build $(CHECKS_BUILD)/scan_$* \
 	  $(if $(filter 6_final,$(CHECKED)),--netlist $(call results,$*)/6_final.v)
+
+# The top's twelve chains, through its partitions' own netlists of the same
+# stage. The top's flow takes the partitions from their base variant whatever
+# its own variant.
+SCAN_PARTITION_VARIANT = base
+scan_partition = $(BUILD)/$(1)/results/asap7/$(1)/$(SCAN_PARTITION_VARIANT)
+check-scan-rsm_top:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(call results,rsm_top)/$(CHECKED).odb --build $(CHECKS_BUILD)/scan_rsm_top \
+	  $(if $(filter 6_final,$(CHECKED)),--netlist $(call results,rsm_top)/6_final.v) \
+	  $(foreach block,$(PARTITIONS),--partition $(call scan_partition,$(block))/$(CHECKED).odb \
+	    $(if $(filter 6_final,$(CHECKED)),$(call scan_partition,$(block))/6_final.v))
 
 # insertion delay and skew of a level after its clock tree, with the flow's
 # extracted parasitics once the level is final
