@@ -51,6 +51,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 15
 
+# Design repair aims 20% under the slew limit: on the first routed databases
+# sign-off read up to 0.388 ns against 0.32 on nets that repair had passed
+# with placement's wire estimates.
+export SLEW_MARGIN = 20
+
 # Clock tree. The memories' clock pins are hung on the register tree after
 # it is built, and timing is repaired only once the constraints have been
 # read again against the built tree.

@@ -85,7 +85,10 @@ export PDN_TCL = $(RSM_TOP_FLOW)/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(RSM_TOP_FLOW)/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = $(RSM_TOP_FLOW)/detail_place_regions.tcl
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
+# The timing-driven placer's rebuffering stopped on a port buffer that stood next to
+# its only load (RSZ-2008, wire step options empty), in virtual mode too. Placement
+# is wire-driven, and the repairs after it time the paths.
+export GPL_TIMING_DRIVEN = 0
 # with the partitions' own views the placer diverged (GPL-0305) after its overflow had
 # reached 0.3, in every mode tried; it stops there, and detailed placement takes up
 # the rest, since the top's cells fill under a tenth of their strips

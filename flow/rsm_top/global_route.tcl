@@ -1,17 +1,16 @@
 # global routing of the top, in place of the flow's stage (make grt-top)
-# the global router assigns many vertical runs over the partitions to M3 and M5,
-# which the partitions block, instead of M7, and its overflow passes made the
-# overflow larger (99,941 after the first pass, 114,706 after thirty); the
-# flow's stage then stops on that overflow in each of its incremental routes.
-# Here the overflow is accepted and left to the detailed router, which sees the
-# partitions' obstructions exactly, and the repairs of the stock stage are left
-# out, since each incremental route after them ran for over 13 minutes
+# The stock router counts the partitions' blocked layers in its planar
+# capacity, so runs over the partitions landed on M3 and M5 (about 100,000 of
+# overflow, 42 mm of M5 guides inside the partitions). The three-dimensional
+# router keeps them on M7. Its remaining overflow is accepted and left to the
+# detailed router, and the stock stage's repairs are left out, since each
+# incremental route after them ran for over 13 minutes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
 
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -use_cugr -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 set_propagated_clock [all_clocks]
