@@ -41,6 +41,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 # fixed, but rejects any macro whose halo does not fit in the core.
 export MACRO_PLACE_HALO = 0.54 0.54
 export PDN_TCL = $(FLOW_DIR)/common/pdn.tcl
+export PDN_M6_WIDTH ?= 0.288
+export PDN_MEMORY_M5_PITCH ?= 0
+export PDN_MEMORY_HALO ?= 1.0
 
 # placement
 export GPL_TIMING_DRIVEN = 1

@@ -3,6 +3,13 @@ export DESIGN_NAME = rsm_reporter
 export SDC_FILE = $(PROJECT_DIR)/constraints/rsm_reporter.sdc
 export MACROS = fakeregfile_128x64 fakeregfile_64x64
 
+# The memories draw about 1.7 W/mm2. With the common grid the drop was 2.7%,
+# 59% of it in the M6 straps and 23% in the single M5 strap over each 8.4 um
+# memory.
+export PDN_M6_WIDTH = 0.544
+export PDN_MEMORY_M5_PITCH = 1.8
+export PDN_MEMORY_HALO = 0.54
+
 include $(PROJECT_DIR)/flow/common/partition.mk
 
 # Outline at 54%: the first synthesis gave 1,891 um2 of cells, and the first

@@ -123,7 +123,6 @@ export IO_PLACER_V = M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # global routing runs from flow/rsm_top/global_route.tcl (make grt-top)
-export DETAILED_ROUTE_END_ITERATION = 20
 
 # final
 # the partitions' layouts are merged into the top's; a partition without its

@@ -28,13 +28,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # their power pins are their M6 straps, fed from M7 straps at most 50 um apart per net,
-# and twice as dense over the reporter, which draws the most current per area
+# and four times as dense over the reporter, which draws the most current per area;
+# there the outer straps stand 2 um inside its edges, next to its end memories
 define_pdn_grid -name tiles -macro -cells rsm_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.512 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 define_pdn_grid -name reporter -macro -cells rsm_reporter -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid reporter -layer M7 -width 0.544 -spacing 0.512 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid reporter -layer M7 -width 0.544 -spacing 0.512 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid reporter -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid reporter -layers {M7 M8}
