@@ -108,7 +108,7 @@ foreach lane {0 1} {
 
   set bank_y [expr {$core_north - $bank_height}]
   set list_y [expr {$core_north - $list_height}]
-  set pointer_y [expr {$list_y - $pointer_height}]
+  set pointer_y [expr {$list_y - $pointer_height - $::env(TILE_MEMORY_GAP)}]
   if {$lane == 0} {
     macro_place $bank_a $core_west $bank_y MY
     set channel_west [lindex [macro_edges $bank_a] 2]
