@@ -45,6 +45,12 @@ foreach net_name {VDD VSS} {
     puts stderr "ir_sources: no M6 strap of $net_name under the top's M7 straps"
     set failed 1
   }
-  puts "sources.$net_name = \[[join $points {, }]\]"
+
+  # eight points a line, since the tool's log cuts lines of over 4 kB
+  set lines {}
+  for {set first 0} {$first < [llength $points]} {incr first 8} {
+    lappend lines "  [join [lrange $points $first [expr {$first + 7}]] {, }]"
+  }
+  puts "sources.$net_name = \[\n[join $lines ",\n"]\n\]"
 }
 exit $failed
