@@ -4,7 +4,13 @@ The abstract puts one obstruction over the whole block on each occupied layer,
 pins included, and the detailed router then found no access point for four of
 the five core_clk pins (DRT-0073). On the layers around the pins, the copy cuts
 the obstruction back by the pins' depth along each edge that carries pins,
-which is the margin in front of the partition's core."""
+which is the margin in front of the partition's core.
+
+The abstract's obstruction ends where the block's shapes end, 0.48 um short of
+the outline on the side away from the pins. Mirrored at the die's edge, that
+sliver let the router run the south pins' nets along the edge under two tiles
+and up the die's far side, so the copy first covers the whole outline on each
+metal layer."""
 import argparse
 import re
 
@@ -52,6 +58,8 @@ end = text.index("  END", start)
 lines = ["  OBS"]
 for layer, body in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^;]*;\n)+)", text[start:end]):
     rects = [tuple(float(value) for value in corners) for corners in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", body)]
+    if re.fullmatch(r"M\d+", layer):
+        rects = [(0.0, 0.0, width, height)]
     if layer in args.layers:
         for box in boxes:
             rects = [piece for rect in rects for piece in cut(rect, box)]
