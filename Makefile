@@ -109,7 +109,9 @@ IR_M7_rsm_reporter = 10 2
 %-ir-sources:
 	DESIGN_ODB=$(call results,$*)/$(FINAL).odb \
 	IR_M7_PITCH=$(word 1,$(IR_M7_$*)) IR_M7_OFFSET=$(word 2,$(IR_M7_$*)) \
+	IR_SOURCES_FILE=$(BUILD)/$*/ir_sources.toml \
 	openroad -exit -no_init -log $(BUILD)/$*/ir_sources.log scripts/ir_sources.tcl
+	cat $(BUILD)/$*/ir_sources.toml
 
 # a small placement picture for the run records
 %-image:

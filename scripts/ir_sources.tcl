@@ -1,6 +1,6 @@
-# Prints a partition's IR feed points as a [power] sources table: one point
-# on each of its M6 supply straps wherever the top's M7 strap of the same net
-# crosses it. Run in openroad with DESIGN_ODB, and IR_M7_PITCH and
+# Writes a partition's IR feed points as a [power] sources table to
+# IR_SOURCES_FILE: one point on each of its M6 supply straps wherever the
+# top's M7 strap of the same net crosses it. Run in openroad with DESIGN_ODB, and IR_M7_PITCH and
 # IR_M7_OFFSET in um as the top's grid for this partition sets them.
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
@@ -18,6 +18,7 @@ for {set x $offset} {$x + 2 * $width + $spacing <= $die_width} {set x [expr {$x 
   dict lappend centres VSS [expr {$x + $width + $spacing + $width / 2}]
 }
 
+set table [open $::env(IR_SOURCES_FILE) w]
 set failed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -46,11 +47,13 @@ foreach net_name {VDD VSS} {
     set failed 1
   }
 
-  # eight points a line, since the tool's log cuts lines of over 4 kB
+  # eight points a line, written to a file of its own, since the tool's log
+  # garbles long output
   set lines {}
   for {set first 0} {$first < [llength $points]} {incr first 8} {
     lappend lines "  [join [lrange $points $first [expr {$first + 7}]] {, }]"
   }
-  puts "sources.$net_name = \[\n[join $lines ",\n"]\n\]"
+  puts $table "sources.$net_name = \[\n[join $lines ",\n"]\n\]"
 }
+close $table
 exit $failed
