@@ -29,6 +29,7 @@ help:
 	@echo "  BLOCK-checks BLOCK-check-floorplan BLOCK-early      checks on the placed database"
 	@echo "  BLOCK-views                                         abstract LEF and Liberty per corner"
 	@echo "  BLOCK-image BLOCK-report                            placement picture and figures"
+	@echo "  BLOCK-eco-hold VARIANT=NAME FROM=NAME               hold ECO on a routed variant"
 	@echo "  BLOCK-clean-floorplan                               restart from the floorplan"
 	@echo "ci-tile: the tile through global placement and its checks"
 
@@ -60,6 +61,24 @@ help:
 
 %-clean-floorplan:
 	rm -f $(call results,$*)/2_* $(call results,$*)/3_*
+
+# Hold ECO on a routed database (make rsm_tile-eco-hold VARIANT=eco FROM=base).
+# The new variant starts from the routed database of FROM, and the flow's own
+# detailed routing, fill, final report and GDS follow the ECO. The variant
+# written must be a new one.
+FROM = base
+ECO_HOLD_MARGIN = 10
+ECO_FILES = 1_2_yosys.v 5_route.odb 5_route.sdc
+%-eco-hold: NUM_CORES = 4
+%-eco-hold:
+	test "$(VARIANT)" != base -a "$(VARIANT)" != "$(FROM)"
+	mkdir -p $(call results,$*)
+	cp -p $(addprefix $(BUILD)/$*/results/asap7/$*/$(FROM)/,$(ECO_FILES)) $(call results,$*)/
+	cp -p $(call results,$*)/5_route.sdc $(call results,$*)/5_1_grt.sdc
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call orfs,$*) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_eco_hold
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # checks on a placed database
 %-checks:
