@@ -6,14 +6,15 @@ patience = 3
 # these at other views with -D. The top's layout is made with run-time copies of
 # their abstracts whose pin edges are opened (flow/rsm_top/trim_abstract.py)
 [vars]
+variant = "base"
 tile_views = "build/flow/rsm_tile/views"
 reporter_views = "build/flow/rsm_reporter/views"
 abstracts = "build/flow/rsm_top/abstracts"
 
 [files]
-synth = "build/flow/rsm_top/results/asap7/rsm_top/base/1_2_yosys.v"
-odb = "build/flow/rsm_top/results/asap7/rsm_top/base/6_final.odb"
-gds = "build/flow/rsm_top/results/asap7/rsm_top/base/6_final.gds"
+synth = "build/flow/rsm_top/results/asap7/rsm_top/$variant/1_2_yosys.v"
+odb = "build/flow/rsm_top/results/asap7/rsm_top/$variant/6_final.odb"
+gds = "build/flow/rsm_top/results/asap7/rsm_top/$variant/6_final.gds"
 
 # one SDC for both modes, which holds scan_en and scan_mode by case analysis
 [[mode]]

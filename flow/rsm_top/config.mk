@@ -123,6 +123,10 @@ export IO_PLACER_V = M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # global routing runs from flow/rsm_top/global_route.tcl (make grt-top)
+# Detailed routing levels off near 770 markers by its tenth iteration, at the
+# reporter's west pins and the south pins under tile 2, which more iterations
+# do not clear; fourteen keep the stage under an hour.
+export DETAILED_ROUTE_END_ITERATION = 14
 
 # final
 # the partitions' layouts are merged into the top's; a partition without its
