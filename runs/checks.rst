@@ -361,9 +361,56 @@ Each check was run once on a bad input and once where it could not run:
      - no top ``6_final.odb``
      - fail
 
+On the final databases of all three levels
+------------------------------------------
+
+The partitions' third routing runs (``rsm_tile_route3``, ``rsm_reporter_route3``) and the top's second routing run (``rsm_top_route2``, flow variant ``fix``) gave every level a final database. Each check then ran on it, with ``CHECKED=6_final`` or ``CLOCKED=6_final`` and, for the top, ``VARIANT=fix``. Flat timing took the top's netlist and SPEF from that variant (``FLAT_NETLIST_rsm_top``, ``FLAT_SPEF_rsm_top``) and the partitions' from their base runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - SLVT share
+     - tile, reporter, top
+     - 8.4% of 44,198 cells, 4.2% of 20,499, 0.0% of 8,686; pass
+   * - utilization
+     - tile, reporter
+     - 54.4% against 52%, pass; 58.4% against 54%, fail
+   * - scan shift simulation
+     - tile, reporter
+     - 6,827 and 2,749 scan flops, every bit through both chains, pass
+   * - scan shift simulation
+     - top with all five partitions
+     - twelve chains, 31,768 scan flops (1,608 and 103 in the top's own chains), every bit through every chain, pass in 175 s
+   * - clock report
+     - tile
+     - registers 421.8 to 504.3 ps (mean 469.8, skew 82.5), memories 431.1 to 453.2 ps
+   * - clock report
+     - reporter
+     - registers 286.8 to 318.2 ps (mean 298.0, skew 31.4), memories 293.4 to 315.8 ps
+   * - clock report
+     - top
+     - registers 531.8 to 657.0 ps (mean 612.3, skew 125.2), partition clock pins 283.4 to 442.3 ps, ``cfg_clk`` registers 158.9 to 167.8 ps
+   * - channels
+     - top
+     - widest plain channel 11.964 um (north of tile 3), pass
+   * - revision B ports at 685 ps
+     - top, routed
+     - ``rec_`` inputs +306.7 ps, ``rec_tready`` +289.5 ps, ``rpt_`` inputs +310.0 ps, outputs +298.2 ps, pass
+   * - flat timing, slow corner
+     - all three levels, 206,021 leaf cells
+     - setup -146.0 ps (TNS -3,240 ps), hold -36.3 ps, fail
+   * - flat timing, fast corner
+     - all three levels
+     - hold -54.7 ps, fail
+
+The flat run places each level's registers on the clock as follows (slow corner, mean and spread): the top's 612.3 ps and 125.2 ps, the reporter's 686.7 ps and 31.4 ps, the tiles' 709.0 to 762.3 ps and 81 ps. The partitions' registers therefore lie 75 to 150 ps after the top's. The top's tree was balanced against the partitions' views at its clock-tree stage on estimated wires (its registers and every partition's within 8 ps at the fast corner by the flow's own count), and the routed clock nets moved them apart. Flat timing shows the same worst setup path as the top's sign-off, in the band, and its hold misses lie on the top's own channel-to-band paths and between levels.
+
 Not checked
 -----------
 
-Both partitions have final databases, but the top is not yet final, so the top's checks and flat timing have not run on final databases, and ``make signoff`` has not been run. Flat timing has not yet been seen to pass. On real inputs it has only found negative slack, first behind the top's missing clock tree and then the hold misses between tile 3 and the reporter. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
+``make signoff`` has not been run whole. Flat timing has not yet been seen to pass. On real inputs it has only found negative slack, first behind the top's missing clock tree and then the hold misses between tile 3 and the reporter. It times the func mode at both corners and the shift mode only at the fast corner. The port budgets in the flat run count from the mean clock arrival of every register and memory of the flat design, the partitions' included, where the top's own sign-off counts its own registers only.
 
-The top's chains are now stitched, but the scan shift simulation cannot build the top, because the partitions are not in its netlist (Verilator stops on the missing ``rsm_tile`` and ``rsm_reporter`` modules). Its testbench also drives only ``core_clk`` and one reset, while the top's second chain runs on ``cfg_clk``. ``make signoff`` fails that step until the top has a simulation of its own. The clock report has run at the top only on its clock-tree database, with wires estimated. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.
+The top's scan shift simulation builds the top's netlist with one netlist of each partition and drives both clocks. It proves the chains' connectivity and polarity only, with no delays, so it says nothing about shift timing. The clock report has no limit to hold the figures to, so it fails only on a missing database or tree. Every clock arrival at a memory, and every flat timing figure, rests on the memories' typical-only models and is an estimate. The scan shift simulation is two-state, so it sees no unknown value, and every clock gate cell is simulated with the one behavioural model that the four-state simulation also uses. The four-state simulation checks the outputs after reset only, and the kit's models of the 256x128 memories report accesses with an unknown address in the first cycles of reset, before the reset reaches the lanes. The revision B ECO is not built yet, so ``make signoff`` does not include it.

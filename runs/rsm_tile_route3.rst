@@ -55,10 +55,39 @@ The slew margin cleared every slew miss. Hold now misses on port paths, the wors
    fail hold/func/TT: -0.009304 ns (at least 0), reg_wdata[25] to reg_wdata_q[25]$_DFF_P_/D; 2 of 14498 endpoints miss
    fail hold/func/SS: -0.003978 ns (at least 0), reg_wdata[25] to reg_wdata_q[25]$_DFF_P_/D; 1 of 14498 endpoints miss
 
-The tree stage repaired these paths to its 15 ps margin on placement estimates. With the second-pass tree the registers are clocked about 170 ps later than in the first pass, so an input with no external delay needs that much more delay in front of its flop, and the routed wires took the rest of the margin. The cause of the added latency has not been traced. The flow's own final report reads -5.7 ps. A scripted hold ECO on the routed database (``make rsm_tile-eco-hold``) added 178 buffers and left every corner at least +10 ps before its wires were routed, but its detailed routing has not completed, so it is not part of this run.
+The tree stage repaired these paths to its 15 ps margin on placement estimates. With the second-pass tree the registers are clocked about 170 ps later than in the first pass, so an input with no external delay needs that much more delay in front of its flop, and the routed wires took the rest of the margin. The cause of the added latency has not been traced. The flow's own final report reads -5.7 ps. A scripted hold ECO on the routed database (``make rsm_tile-eco-hold VARIANT=eco FROM=base``) added 178 buffers and left every corner at least +10 ps before its wires were routed. Its detailed routing then ran for 27 minutes at a peak of 19.9 GB and stopped in post-processing on ``DRT-0206`` (checkConnectivity break) on the new buffers' nets, as an earlier routed-database ECO of the tile had, so the ECO has no routed database and is not part of this run.
 
 The two router markers are the same as before. Each lane's list table stands directly on its pointer table, and the list table's lowest output pin (``rd_out[0]``, 0.024 um high) lies 0.048 um above the pointer table's M4 obstruction, closer than the spacing rule allows between them. No routing can clear it. The third pass (``make rsm_tile-final VARIANT=pass3``) parts the two tables by a row.
 
 The drop is unchanged, since the grid is. A drop analysis on the clocked database estimates 1.10% VDD with the reporter's grid and shows a separate fault on VSS: the south pin ``reg_rdata[14]`` stands under a VSS strap, so the grid generator stops that strap short of the bottom rail and the output buffers there are fed from stacks 15 um away. The third pass starts the core a row higher for that reason and takes the reporter's grid.
 
-Every other check passed: mutants (both items, two survivors noted), gate-level simulation (22 of 22), equivalence, the design rule check (on 54 of 266 windows, the deck's choice), lvs, clocks, crossings and power. ``record`` and ``electrical`` failed only on pending rows that nothing failed under any more, which are removed.
+Third pass
+----------
+
+The third pass (``make rsm_tile-final VARIANT=pass3``, commit c9ed0b2) parts each list table from its pointer table by a row, starts the core a row higher and takes the reporter's grid. It took the tile to GDS in one run on six threads (its detailed routing was restarted once after the machine ran short of memory), and sign-off judged placement, grid, routing, drop, slack and electrical on it, with a configuration kept outside the project whose only change is the feed-point table of the moved straps (``signoff run ... -D variant=pass3 --only routing,slack,electrical,ir,placement,grid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - third pass
+   * - router markers
+     - 2
+     - 0 (13,293, 1,596, 916, 31, 3, ..., 0 over 22 iterations)
+   * - static drop
+     - 1.17% VDD, 1.20% VSS
+     - 0.70%
+   * - setup slack, func, SS
+     - +119.2 ps
+     - +112.4 ps
+   * - hold slack
+     - -9.5 ps at FF, 28 endpoints
+     - -20.7 ps at FF, 124 endpoints (port paths from ``reg_wdata``)
+   * - slew over 0.32 ns
+     - none
+     - 18 pins at FF, worst 0.336 ns
+
+Routing, grid, placement and drop pass. Hold is worse, on the same port paths, and a few slews are back just over the limit, so the third pass is not yet the base that the top reads. Its other checks have not been run.
+
+Every other check of this run passed: mutants (both items, two survivors noted), gate-level simulation (22 of 22), equivalence, the design rule check (on 54 of 266 windows, the deck's choice), lvs, clocks, crossings and power. ``record`` and ``electrical`` failed only on pending rows that nothing failed under any more, which are removed.

@@ -71,6 +71,21 @@ modes = ["func"]
 reason = "both resets assert asynchronously and are released through two-flop synchronizers in their own domains"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_axil.request", "u_register_master.acknowledge", "u_reset_control.reset_done"]
+reason = "the register bus's four-phase request and acknowledge and the core reset's release each pass a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_axil.request_write", "u_config_axil.request_data", "u_config_axil.request_address"]
+reason = "held by the configuration block from the request's rise until the acknowledge returns, and taken by the register master only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_master.response_data", "u_register_master.response_error"]
+reason = "held by the register master while the acknowledge is high, and taken by the configuration block only on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
