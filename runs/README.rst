@@ -257,4 +257,45 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 114,779 (66%)
      - `rsm_top_route1.rst <rsm_top_route1.rst>`_
 
+   * - reporter route 3
+     - ``rsm_reporter``
+     - final database and GDS, denser grid, SIGNOFF PASS
+     - 0 (+260)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,711 (58.4%)
+     - `rsm_reporter_route3.rst <rsm_reporter_route3.rst>`_
+   * - tile route 3
+     - ``rsm_tile``
+     - final database and GDS on the second-pass flow, sign-off failed
+     - 0 (+119)
+     - 0
+     - -9.5
+     - 0
+     - 2
+     - 13,894 (54.4%)
+     - `rsm_tile_route3.rst <rsm_tile_route3.rst>`_
+   * - tile pass 3
+     - ``rsm_tile``
+     - final database and GDS, tables parted, partial sign-off
+     - 0 (+112)
+     - 0
+     - -20.7
+     - 0
+     - 0
+     - --
+     - `rsm_tile_route3.rst <rsm_tile_route3.rst>`_
+   * - top route 3
+     - ``rsm_top``
+     - final database and GDS (variant ``fix``), sign-off failed
+     - -146
+     - -3,240
+     - -36
+     - 5,794 (wire)
+     - 165
+     - --
+     - `rsm_top_route2.rst <rsm_top_route2.rst>`_
+
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -50,4 +50,67 @@ That run was stopped and this one made with the new offset. Its fourteen iterati
    Short                0      5      2      2     92      0
    eolKeepOut           0     12      4     26      3      0
 
-SIGNOFF-TO-FOLLOW
+Sign-off
+--------
+
+The full run (``signoff run signoff/rsm_top.toml -D variant=fix -j 8 --record``) judged the final database in both modes at every corner. Many checks failed only on pending rows written before the top had a routed database, which nothing failed under any more: antenna, placement, grid, equivalence, parasitics, corners, constraints, clocks, exceptions, sdc, macros, gate-level simulation (24 of 24 items otherwise), power and rtl. Those rows are gone. Lock, size, design, bench, coverage and mutants passed outright. What failed on the design:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.14602 ns (at least 0), u_distributor/current[0]$_SDFFE_PN0P_/QN to u_record_input/main_beat[38]$_DFFE_PP_/D; 90 of 4177 endpoints miss
+   fail hold/func/FF: -0.028651 ns (at least 0), u_channel_stage/reg_rdata_out[9]$_DFF_P_/QN to u_register_master/tile_rdata[9]$_DFF_P_/D; 111 of 4171 endpoints miss
+   fail output_setup/shift/SS: -1.7378 ns (at least 0), core_rst_n to rec_tready; 2 of 101 endpoints miss
+   fail slew/func/SS: 185 pins over; worst u_register_master/_0973_/Y 0.6586 ns (at most 0.32)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+   fail drop/VDD: 6.1891 % (at most 2), 43.3 mV at u_reporter (288.036, 178.357)
+   fail shorts: 19 shorts: VDD to axil_awaddr[8] to axil_rdata[11] to axil_rdata[1], ...
+   fail constant_output: 18 constant outputs not listed under [[allow]]
+   fail unread_input: 4 unread inputs not listed under [[allow]]
+
+- Timing. The top's flow leaves out the repairs of the stock global routing stage, whose incremental routes had not ended in the first routing run, so nothing after the clock tree repairs setup, hold or slew on routed wires. The worst setup paths are in the band, from the distributor's round-robin state through heavily loaded selects into the record input stage. The hold misses are from the channel stage into the register master. The shift-mode miss is the reset pin's path to ``rec_tready`` against 2.5 ns of output delay, as flat timing had shown before.
+- The slew misses are long nets that no repair buffered, the scan enable's branch to the channel stage among them. ``scan_in[0]`` and ``scan_in[1]`` have no port buffer, because the top's stitch does not buffer a bare scan input as the partitions' does.
+- The drop is at the reporter, whose own 77 mW (its sign-off figure) the top draws through its M7 straps over it and the M8 and M9 mesh from the bumps. The path has not been analysed.
+- Of the 19 shorts in the merged layout, the south pins' nets meet VDD and VSS through the M6 jogs inside tile 2 that the router also marks, and some of the reporter's west pin nets meet one another.
+- The constant outputs (``axil_bresp[0]``, ``axil_rresp[0]``, ``rpt_data[12]`` to ``rpt_data[14]`` and 13 more) and unread inputs (``axil_araddr[1:0]``, ``axil_awaddr[1:0]``) follow from the interface definitions, and are not yet listed under ``[[allow]]`` with their reasons.
+- The crossings check found the register bus's 120 crossings between ``cfg_clk`` and ``core_clk`` unlisted. The request, acknowledge and reset-done synchronizers and the held address, data and response words are now listed, and ``--only crossings`` then passed.
+
+- The design rule check on 358 of the die's windows found 155 markers in eight rules that stock blocks never break: M4, M5 and M6 spacing, M4 and M6 bends, and V4 and V5 spacing. Most lie at the reporter's west edge (x = 200.0 to 200.4 um) and at the band's west end (x = 45 to 48 um), where the router's markers are. The 22 M6 spacing markers at x = 188.06 um lie between tiles 2 and 3, which stand 36 nm apart, so their M6 straps, drawn to their outlines, come closer than the 40 nm rule.
+- ``levels`` failed because the tile's own run fails.
+
+Output ports met their budgets in the func mode at every corner (+210 ps at SS, at ``rpt_data``). Power on the workload is 238 mW, and 21 figures went to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - overflow
+     - markers
+   * - global route, stock router, early views
+     - --
+     - --
+     - 103,179
+     - --
+   * - global route, three-dimensional router, routed views
+     - -628 (south pins along the die's edge)
+     - --
+     - 5,794 (wire)
+     - --
+   * - the same with the abstracts' outline covered
+     - -25.5
+     - -12.2
+     - 5,794 (wire)
+     - --
+   * - detailed route, M5 straps at 0.3 um (stopped)
+     - --
+     - --
+     - --
+     - 772 after 11 iterations
+   * - detailed route, M5 straps at 2.7 um, final
+     - -146 (sign-off)
+     - -36 (sign-off)
+     - --
+     - 165
+
+Not checked: the path of the top's drop, the cause of the M6 jogs at the south pins, and timing after any repair on the routed top, since none was made.

@@ -6,7 +6,7 @@ SANTOOR-RSM is a regular-expression set-match reporter for a query offload chip.
 
 ## Targets and results
 
-The figures come from the partitions' third routing runs and the top's second routing run, each taken to GDS and judged by a full sign-off run (runs/rsm_tile_route3.rst, runs/rsm_reporter_route3.rst, runs/rsm_top_route2.rst), and from the project's checks on those final databases (runs/checks.rst). Each record names the commit of the flow that made it (the top's final database is its flow variant `fix`, made at commit c2a9c61), and the figures here are those of commit COMMIT_FIGURES. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
+The figures come from the partitions' third routing runs and the top's second routing run, each taken to GDS and judged by a full sign-off run (runs/rsm_tile_route3.rst, runs/rsm_reporter_route3.rst, runs/rsm_top_route2.rst), and from the project's checks on those final databases (runs/checks.rst). The figures come from the runs made at the commits that each record names: the tile at 77788d7, the reporter at 1ee2506 with its feed points of 1069e77, and the top as flow variant `fix` at c2a9c61. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -15,7 +15,7 @@ The figures come from the partitions' third routing runs and the top's second ro
 | hold, 10 ps uncertainty | not negative at any corner | -9.5 ps tile (28 port paths at FF), +7.7 ps reporter, -36 ps top | same records |
 | `rec_` ports | 500 ps each way | met at 685 ps on the routed top: inputs +306.7 ps, `rec_tready` +289.5 ps | runs/checks.rst |
 | `rpt_` ports | 560 ps each way | met at 685 ps on the routed top: inputs +310.0 ps, outputs +298.2 ps | runs/checks.rst |
-| `axil_` ports | 1,000 ps each way | AXAXIL | rsm_top_route2 |
+| `axil_` ports | 1,000 ps each way | every output port meets its budget in func at every corner (+210 ps worst, at `rpt_data`); input paths are inside the setup figure above | rsm_top_route2 |
 | SLVT share | at most 35% of cells | 8.4% tile, 4.2% reporter, 0.0% top | runs/checks.rst |
 | utilization | tile 52%, reporter 54% | 54.4% tile, 58.4% reporter | runs/checks.rst |
 | plain top channels | at most 12 um | 11.964 um | runs/checks.rst |
@@ -36,7 +36,7 @@ Closed: the specification (doc/), the reference model and the self-checking test
 
 Open, each with its figure in `signoff/pending`:
 
-- Top: setup -146 ps in the band and hold -36 ps, slew up to 0.66 ns on 185 pins and two scan inputs without a port buffer, since the top's flow runs no timing or design repair after global routing. 165 router markers and 19 shorts in the merged layout, most of them M6 jogs inside tile 2 at the south pins. 6.2% drop at the reporter against 2%. Eighteen constant outputs and four unread inputs of the interface definitions are not yet listed with their reasons. Its tree, balanced on estimated wires, clocks the partitions' registers 75 to 150 ps after its own once routed.
+- Top: setup -146 ps in the band and hold -36 ps, slew up to 0.66 ns on 185 pins and two scan inputs without a port buffer, since the top's flow runs no timing or design repair after global routing. 165 router markers and 19 shorts in the merged layout, most of them M6 jogs inside tile 2 at the south pins. 6.2% drop at the reporter against 2%, and 155 design rule markers (22 of them between tiles 2 and 3, which stand 36 nm apart). Eighteen constant outputs and four unread inputs of the interface definitions are not yet listed with their reasons. Its tree, balanced on estimated wires, clocks the partitions' registers 75 to 150 ps after its own once routed.
 - Tile: hold -9.5 ps on port paths, two router markers where the list and pointer tables abut, and 1.17% drop. Its third pass (`make rsm_tile-final VARIANT=pass3`), which parts the tables by a row, moves the core a row up and takes the reporter's grid, routed with no marker and 0.70% drop, but misses hold by 20.7 ps on the same port paths (runs/rsm_tile_route3.rst), so it is not yet the base that the top reads. The scripted hold ECO (`make rsm_tile-eco-hold`) repairs the misses but its detailed routing stops on DRT-0206.
 - Reporter: utilization 58.4% against 54%, which sign-off does not judge.
 - `make signoff` has not been run whole. The revision B ECO has not started, and revision B's pins under the notch need an outline that the pin placer can reach. The locked cell limits are twice the requirements' estimates (pending `limit_cells`).
