@@ -49,4 +49,6 @@ Global routing had no overflow. Detailed routing ended with no marker after 13 i
 
 Every check of the full run passed but three. ``electrical`` and ``record`` failed only on pending rows that nothing failed under any more (slew at SS, ``port_buffers``, ``record``), and those rows are gone. ``ir`` could not read its feed points, because the generator's output had been garbled in the tool's log into one point with two values. The generator now writes its own file, and the drop check alone on the same database then passed as above. The mutants check passed (both items) with six survivors noted, gate-level simulation passed all 22 items, and 20 figures went to ``runs/signoff.csv``.
 
-Not checked in this record: utilization on this database (the project's own check), and a full run with the corrected table, which is still to be made.
+A second full run (``signoff run signoff/rsm_reporter.toml -j 2``), with the corrected table and the stale rows gone, ended in SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, goals and faults had nothing to judge. Its figures matched ``runs/signoff.csv``.
+
+The project's utilization check reads 58.4% on this database against 54% and its 3-point tolerance, which sign-off does not judge (runs/checks.rst).

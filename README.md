@@ -28,7 +28,7 @@ The figures come from the partitions' third routing runs and the top's second ro
 
 ## Status
 
-`rsm_reporter` is signed off: `signoff run signoff/rsm_reporter.toml` gives SIGNOFF PASS on the database of runs/rsm_reporter_route3.rst (commit 1069e77 for its configuration). The tile and the top are not signed off.
+`rsm_reporter` is signed off: `signoff run signoff/rsm_reporter.toml` gives SIGNOFF PASS on the database of runs/rsm_reporter_route3.rst (with the configuration and pending list of commit 1f277bc). The tile and the top are not signed off.
 
 RTL freeze: the RTL (`rtl/`, `sram/`) is frozen at commit 5d9c7c0, whose last change gave the report output stage a reset synchronizer of its own so that `rpt_valid` meets the revision B budget. A later change to the RTL needs a reason from a report, a review finding or a failing test, stated in its commit. None has been made since.
 
