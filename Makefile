@@ -109,7 +109,9 @@ ECO_REROUTE = all
 # Slew ECO by threshold voltage on a final database (flow/common/eco_vt.tcl),
 # then its GDS again; a database with no pin over its slew limit stays as it is
 %-eco-vt:
-	ECO_VT_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
+	ECO_VT_SLOW_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
+	ECO_VT_FAST_LIB_FILES=$(call orfs_variable,$*,FAST_LIB_FILES) \
+	ECO_VT_TYPICAL_LIB_FILES=$(call orfs_variable,$*,TYPICAL_LIB_FILES) \
 	DESIGN_ODB=$(CURDIR)/$(call results,$*)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(call results,$*)/6_final.spef \
 	DESIGN_SDC=$(CURDIR)/constraints/$*.sdc \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
@@ -160,7 +162,7 @@ views: $(addsuffix -views,$(PARTITIONS))
 # IR feed points of a partition for its sign-off configuration, where the
 # top's M7 straps (flow/rsm_top/pdn.tcl) cross the block's M6 straps
 IR_M7_rsm_tile = 20 10 0.544
-IR_M7_rsm_reporter = 5 2 1.088
+IR_M7_rsm_reporter = 2.5 2 0.544
 %-ir-sources:
 	DESIGN_ODB=$(call results,$*)/$(FINAL).odb \
 	IR_M7_PITCH=$(word 1,$(IR_M7_$*)) IR_M7_OFFSET=$(word 2,$(IR_M7_$*)) IR_M7_WIDTH=$(word 3,$(IR_M7_$*)) \

@@ -41,6 +41,14 @@ if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
 }
 set_load 5 $outputs
 
+# The routed tile read 0.33 ns of slew at FF on the 48 loads of one select
+# buffer (place4205), which design repair had passed on its estimates. As in
+# the reporter, the flow limits fanout so that repair builds such nets as
+# trees; sign-off sets no fanout limit.
+if {$mode eq "flow"} {
+  set_max_fanout 24 [current_design]
+}
+
 # Every port is a flop next to its pin on both sides of the boundary, so
 # the top owns 600 ps of each cycle outside the tile.
 set port_budget 600

@@ -1,44 +1,68 @@
 # Slew ECO on a final database: the driver of every pin over its slew limit at
-# the slow corner is swapped to its SLVT twin. The twin has the same footprint
+# any of sign-off's three corners is swapped to its SLVT twin. (Checked at the
+# slow corner alone, it left the tile's fourth run 11.7 ps over at FF.) The twin has the same footprint
 # and pins, so no wire moves, and only the DEF, the netlist and the GDS are
 # written again.
-foreach file [concat $::env(ECO_VT_LIB_FILES) $::env(DESIGN_ODB) $::env(DESIGN_SPEF) $::env(DESIGN_SDC)] {
+set corners {slow fast typical}
+foreach corner $corners {
+  set libs($corner) $::env(ECO_VT_[string toupper $corner]_LIB_FILES)
+  if {[llength $libs($corner)] == 0} {
+    puts "eco_vt: FAIL, no Liberty files for the $corner corner"
+    exit 1
+  }
+}
+foreach file [concat $libs(slow) $libs(fast) $libs(typical) $::env(DESIGN_ODB) $::env(DESIGN_SPEF) $::env(DESIGN_SDC)] {
   if {![file exists $file]} {
     puts "eco_vt: FAIL, no file $file"
     exit 1
   }
 }
-foreach lib $::env(ECO_VT_LIB_FILES) {
-  read_liberty $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(DESIGN_ODB)
 set block [ord::get_db_block]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
-read_spef $::env(DESIGN_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(DESIGN_SPEF)
+}
 set_propagated_clock [all_clocks]
 
+# pins over their limit at any corner, each once
 proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+  foreach corner $::corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        lappend pins [lindex $line 0]
+        incr count
+      }
     }
+    if {[regexp -nocase {max slew} $text] == 0 && $count > 0} {
+      puts "eco_vt: FAIL, violators at $corner without the report's heading"
+      exit 1
+    }
+    utl::info FLW 966 "$count pins over their slew limit at the $corner corner"
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 set swapped 0
 set pins [slew_violators]
-if {[llength $pins] != [sta::max_slew_violation_count]} {
-  puts "eco_vt: FAIL, [sta::max_slew_violation_count] slew violations but [llength $pins] pins read from the report"
+if {[llength $pins] > 0 && [sta::max_slew_violation_count] == 0} {
+  puts "eco_vt: FAIL, [llength $pins] pins read from the report but no slew violation counted"
   exit 1
 }
-utl::info FLW 960 "[llength $pins] pins over their slew limit at the slow corner"
+utl::info FLW 960 "[llength $pins] pins over their slew limit at one corner or more"
 foreach name $pins {
   set pin [get_pins $name]
   set driver ""

@@ -31,9 +31,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Their power pins are their M6 straps, fed from M7 straps every 20 um per net
-# over the tiles, and every 5 um and twice as wide over the reporter, which draws
-# the most current per area; there the outer straps stand 2 um inside its edges,
-# next to its end memories. The M8 pitch is halved for the same reason. With
+# over the tiles, and every 2.5 um over the reporter, which draws the most
+# current per area; there the outer straps stand 2 um inside its edges, next to
+# its end memories. Straps twice as wide at 5 um had the same drop, but the
+# deck allows M7 at most 0.64 um wide (49 M7.W.2 markers in the third top run). The M8 pitch is halved for the same reason. With
 # the reporter's drop analysed by path, 2.2% of its 6.2% lay in the M8 straps
 # and 2.3% in the M7 straps over it (run record Top drop by layer, and a denser
 # upper grid).
@@ -43,6 +44,6 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 define_pdn_grid -name reporter -macro -cells rsm_reporter -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid reporter -layer M7 -width 1.088 -spacing 0.512 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid reporter -layer M7 -width 0.544 -spacing 0.512 -pitch 2.5 -offset 2.0
 add_pdn_connect -grid reporter -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid reporter -layers {M7 M8}

@@ -82,8 +82,11 @@ foreach bterm [$::plan_block getBTerms] {
 # the rest of it, M1 to M6 are blocked, since the global router otherwise took
 # it as a corridor to the die's east edge and back over tile 3 (590 um for a
 # 140 um net).
+# The windows reach 4 um past each group: at 1 um the first and last pins of
+# each group still jogged on M6 inside tile 2 just above the strip (22 router
+# markers and shorts to its supply straps in the third top run).
 set strip_top [plan_dbu $::south_strip]
-set margin 1.0
+set margin 4.0
 set open [list [expr {$axil_start - $margin}] [expr {$axil_end + $margin}] \
   [expr {$rpt_start - $margin}] [expr {$rpt_end + $margin}]]
 foreach {from to} [list 0 [lindex $open 0] [lindex $open 1] [lindex $open 2] [lindex $open 3] $::die_width] {
@@ -92,3 +95,17 @@ foreach {from to} [list 0 [lindex $open 0] [lindex $open 1] [lindex $open 2] [li
       [plan_dbu $from] 0 [plan_dbu $to] $strip_top
   }
 }
+
+# M7 runs over the partitions, whose M6 lies under their obstruction. Next to
+# the channel beside the reporter, the router took M7 tracks just inside tile
+# 1's east edge and the reporter's west edge and dropped from them onto M6 in
+# the channel, so that the via's M6 stood inside the partition (14 markers and
+# shorts to tile 1's supply in the third top run). M7 is blocked 1 um inside
+# both edges along the channel.
+set m7 [[$::plan_db getTech] findLayer M7]
+odb::dbObstruction_create $::plan_block $m7 \
+  [plan_dbu [expr {$::tile_width - 1.0}]] [plan_dbu $::tile1_y] \
+  [plan_dbu $::tile_width] [plan_dbu $::dma_y]
+odb::dbObstruction_create $::plan_block $m7 \
+  [plan_dbu $::reporter_x] [plan_dbu $::reporter_y] \
+  [plan_dbu [expr {$::reporter_x + 1.0}]] [plan_dbu $::notch_y]
