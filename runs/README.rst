@@ -347,7 +347,7 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 151
      - --
      - `rsm_top_eco1.rst <rsm_top_eco1.rst>`_
-   * - top route 4
+   * - top route 3
      - ``rsm_top``
      - final database and GDS (base) on the L, sign-off failed
      - -130
@@ -357,5 +357,16 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 42
      - --
      - `rsm_top_route3.rst <rsm_top_route3.rst>`_
+
+   * - tile route 5
+     - ``rsm_tile``
+     - final database and GDS (base), fanout limit in the flow's mode, SIGNOFF PASS
+     - 0 (+23.8)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 13,900 (54.9%)
+     - `rsm_tile_route5.rst <rsm_tile_route5.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -27,18 +27,18 @@ rsm_tile,bench_scan_mbps_input_under_report_limit,3195
 rsm_tile,bench_scan_mbps_over_report_limit,2557
 rsm_tile,bench_scan_mbps_report_bound,1030
 rsm_tile,bench_scan_mbps_under_report_limit,3200
-rsm_tile,cell_area_um2,6066.56
+rsm_tile,cell_area_um2,6154.77
 rsm_tile,core_area_um2,25490.4
 rsm_tile,die_area_um2,25891.5
 rsm_tile,excepted_endpoints,0
 rsm_tile,exceptions,2
-rsm_tile,hold_slack_ns,0.007779
+rsm_tile,hold_slack_ns,0.009636
 rsm_tile,period_ns,1.25
-rsm_tile,power_mw,39.3644
-rsm_tile,setup_slack_ns,0.183107
+rsm_tile,power_mw,39.412
+rsm_tile,setup_slack_ns,0.02377
 rsm_tile,synth_cells,39419
 rsm_tile,timed_endpoints,29186
-rsm_tile,wire_length_um,278703
+rsm_tile,wire_length_um,291689
 rsm_top,bench_cycles,44919
 rsm_top,bench_scan_mbps,3200
 rsm_top,bench_scan_mbps_input_mix,3203

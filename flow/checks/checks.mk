@@ -63,10 +63,11 @@ check-channels-top:
 # corner a session. FLAT_STAGE and FLAT_TOP_STAGE name other databases than
 # the final ones, and FLAT_MODE the shift mode.
 FLAT_MODE = func
+TOP_VARIANT = $(VARIANT)
 FLAT_LIBRARIES_slow = SLOW_LIB_FILES
 FLAT_LIBRARIES_fast = FAST_LIB_FILES
 check-flat-timing-%:
-	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) VARIANT=$(VARIANT) \
+	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) VARIANT=$(VARIANT) FLAT_TOP_VARIANT=$(TOP_VARIANT) \
 	FLAT_LIB_FILES=$(call orfs_variable,rsm_tile,$(FLAT_LIBRARIES_$*))' '$(call orfs_variable,rsm_reporter,$(FLAT_LIBRARIES_$*)) \
 	scripts/flat_timing $* $(FLAT_MODE)
 

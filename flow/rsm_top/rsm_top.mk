@@ -30,7 +30,7 @@ $(RSM_MEANS)/rsm_reporter_%.mean: $(RSM_REPORTER_FINAL)/6_final.odb flow/rsm_top
 	$(call register_mean,rsm_reporter,$*,$(RSM_REPORTER_FINAL))
 means-top: $(RSM_MEAN_FILES)
 
-.PHONY: means-top abstracts-top place-top cts-top grt-top route-top final-top early-top check-revb-top clock-balance-top
+.PHONY: means-top abstracts-top place-top cts-top grt-top route-top final-top repair-top early-top check-revb-top clock-balance-top
 
 $(BUILD)/rsm_tile/views/rsm_tile.lef:
 	$(MAKE) rsm_tile-views
@@ -72,6 +72,15 @@ route-top: grt-top
 
 final-top: grt-top
 	$(call orfs,rsm_top) finish
+
+# The top's signed-off database is the repair ECO on its routed base (slew,
+# capacitance, setup and hold at every corner; flow/common/eco_repair.tcl),
+# run again whenever the base's final database is newer.
+REPAIRED = repaired
+RSM_TOP_REPAIRED = $(BUILD)/rsm_top/results/asap7/rsm_top/$(REPAIRED)
+repair-top: final-top
+	test $(RSM_TOP_REPAIRED)/6_final.gds -nt $(RSM_TOP_RESULTS)/6_final.odb || \
+	$(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base
 
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
