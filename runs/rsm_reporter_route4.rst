@@ -76,3 +76,8 @@ Sign-off
      - 27 of 30 and 17 of 20, survivors as listed in *Verification*
 
 The setup margin fell from +259.7 to +78.2 ps, because the clock gates put each memory write's enable on a path that must settle before the gate's clock edge. The gates' hold and the memories' later clocks cost 787 more hold buffers. Not run on this database: flat timing with the top, which waits for a top balanced to these partitions.
+
+Feed points at the top's new strap pitch
+----------------------------------------
+
+The top's M7 straps over the reporter became 0.544 um wide at a 2.5 um pitch, since the deck allows M7 at most 0.64 um wide (*Top, fourth routing run*). The drop analysis's feed points follow them (``make rsm_reporter-ir-sources`` with ``IR_M7_rsm_reporter = 2.5 2 0.544``), 190 per net against 95. Sign-off ran again on the same database (``signoff run signoff/rsm_reporter.toml -j 4 --record``, commit ac96557) and gave SIGNOFF PASS with 28 checks. The drop stayed at 0.22% on VDD and 0.37% on VSS, since the same metal width per net feeds each strap of the reporter.
