@@ -2,12 +2,12 @@ include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design = "designs/rsm_top.json"
 patience = 3
 
-# revision B, taken by ECO (flow/rsm_top/eco_revb.tcl) on the base's routed
-# database; base names the base's results, which a run may point elsewhere
-# with -D
+# revision B, taken by ECO (flow/rsm_top/eco_revb.tcl) on the routed database
+# of the signed-off base, the repair ECO's variant; base names its results,
+# which a run may point elsewhere with -D
 [vars]
 variant = "revb"
-base = "build/flow/rsm_top/results/asap7/rsm_top/base"
+base = "build/flow/rsm_top/results/asap7/rsm_top/repaired"
 tile_views = "build/flow/rsm_tile/views"
 tile_final = "build/flow/rsm_tile/results/asap7/rsm_tile/base"
 reporter_views = "build/flow/rsm_reporter/views"
@@ -148,8 +148,8 @@ load_ff = 5.0
 start = "$base/5_route.odb"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["rpt_*"]
-reason = "rpt_* are the report stream's pins, which revision B moves from the south edge to the notch edge"
+except = ["rpt_*", "spare_*"]
+reason = "rpt_* are the report stream's pins, which revision B moves from the south edge to the notch edge; spare_* are the spare cells, whose inputs the ECO takes from their tie to a report port's cell where that port's path needs a buffer"
 
 # at most 3% of the top's own cells added or moved, counted against the base's
 # placed cells (fill, decap and taps aside)

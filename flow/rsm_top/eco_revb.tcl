@@ -1,13 +1,12 @@
-# The ECO starts from 5_route.odb, the routed database before metal fill, so
-# that the flow's own detailed routing, filler and fill stages follow it
-# exactly as they follow global routing in the base run. Standard-cell
-# fillers stay in place, since no cell is legalised unless a spare moves.
-
 # timing at the slow corner, for the choice of buffers
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
+
+# The base's routed database before metal fill, so that the flow's detailed
+# routing, filler and fill stages follow the ECO as they follow global routing
+# in the base run. Its fillers stay, since no cell moves unless a spare must.
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] plan.tcl]
@@ -187,6 +186,7 @@ foreach name $ports {
   } else {
     set paths [find_timing_paths -to $port -path_delay max -corner slow -sort_by_slack]
   }
+  # constant outputs have no path
   if {[llength $paths] == 0} {
     continue
   }

@@ -85,6 +85,33 @@ repair-top: final-top
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
 
+# Revision B by ECO on the routed database of the signed-off base
+# (flow/rsm_top/eco_revb.tcl). The report pins move to the notch edge, a spare
+# buffer is connected where a report port path misses the 685 ps budget by
+# ECO_REVB_SLACK_MARGIN on estimated wires, every signal net is routed again
+# from the kept guides, and the flow's detailed routing, fill, final report and
+# GDS follow. The variant's stages read the revision B SDC.
+REVB = revb
+REVB_FROM = $(REPAIRED)
+ECO_REVB_SLACK_MARGIN = 20
+RSM_REVB_SDC = $(CURDIR)/constraints/rsm_top_revb.sdc
+.PHONY: revb-top check-revb-final-top
+revb-top: VARIANT = $(REVB)
+revb-top: NUM_CORES = 4
+revb-top:
+	test "$(REVB)" != "$(REVB_FROM)"
+	mkdir -p $(RSM_TOP_RESULTS)
+	cp -p $(addprefix $(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB_FROM)/,$(ECO_FILES)) $(RSM_TOP_RESULTS)/
+	ECO_REVB_SLACK_MARGIN=$(ECO_REVB_SLACK_MARGIN) ECO_REROUTE=all \
+	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_eco_revb
+	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# revision B's rec_ and rpt_ port paths at 685 ps on its final database
+check-revb-final-top:
+	$(MAKE) check-revb-top VARIANT=$(REVB) REVB_ODB=$(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB)/6_final.odb
+
 # rec_ and rpt_ port paths at the revision B budget, on the placed database
 # unless REVB_ODB names another (make check-revb-top REVB_ODB=$(RSM_TOP_FINAL))
 REVB_ODB = $(RSM_TOP_PLACED)
