@@ -369,4 +369,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 13,900 (54.9%)
      - `rsm_tile_route5.rst <rsm_tile_route5.rst>`_
 
+   * - top revision B 1
+     - ``rsm_top``
+     - revision B ECO on a copy of the third routed top (variant ``revb_dev``), detailed routing
+     - -133
+     - --
+     - -75.5
+     - --
+     - 37
+     - --
+     - `rsm_top_revb1.rst <rsm_top_revb1.rst>`_
+
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.
