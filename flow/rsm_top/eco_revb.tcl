@@ -361,41 +361,9 @@ foreach net $nets {
 }
 utl::info FLW 963 "[llength $nets] nets to be routed again"
 
-# global routing
-# As in the repair ECO at this level: the three-dimensional router routes the
-# whole design, which keeps runs over the partitions on the layers above
-# them, and every other net then gets its old guides back, so that the
-# detailed router finds each kept wire inside its guides.
-set kept {}
-foreach net [$block getNets] {
-  if {[lsearch -exact $nets $net] >= 0} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  if {[llength $guides] > 0} {
-    dict set kept [$net getName] $guides
-  }
-}
-
-pin_access
-global_route -use_cugr -congestion_iterations 5 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-
-dict for {name guides} $kept {
-  set net [$block findNet $name]
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested to_term jumper
-    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $copy setIsConnectedToTerm $to_term
-    $copy setIsJumper $jumper
-  }
-}
-utl::info FLW 964 "[dict size $kept] nets keep their guides"
+# global routing, as in the repair ECO at this level
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+eco_route_keeping_guides $block $nets $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 
 set length 0
 foreach net $nets {
@@ -411,59 +379,9 @@ foreach net $nets {
 }
 utl::info FLW 966 [format "rerouted nets: %.0f um of guides" [ord::dbu_to_microns $length]]
 
-# guides inside a partition
-# A new guide that enters a partition's interior on a layer its abstract
-# obstructs would send the detailed router into the block. Pins lie at the
-# edge, hence the margin.
-set edge [plan_dbu 5]
-set inside 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set layers {}
-  foreach obstruction [$master getObstructions] {
-    set layer [$obstruction getTechLayer]
-    if {$layer ne "NULL" && [lsearch -exact $layers [$layer getName]] < 0} {
-      lappend layers [$layer getName]
-    }
-  }
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] + $edge}]
-  set y1 [expr {[$box yMin] + $edge}]
-  set x2 [expr {[$box xMax] - $edge}]
-  set y2 [expr {[$box yMax] - $edge}]
-  foreach net $nets {
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      if {[lsearch -exact $layers [[$guide getLayer] getName]] >= 0
-          && [$rect xMax] > $x1 && [$rect xMin] < $x2
-          && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
-        incr inside
-        puts "  [$net getName] [[$guide getLayer] getName] inside [$inst getName]"
-      }
-    }
-  }
-}
-if {$inside > 0} {
-  utl::error FLW 967 "$inside guides of the rerouted nets lie inside a partition on its own layers"
-}
-utl::info FLW 967 "no guide of the rerouted nets lies inside a partition on its own layers"
-
-# With its wires in place, a net was routed again over them by the detailed
-# router in a new session (340,000 markers on the top), so with
-# ECO_REROUTE = all every signal wire is destroyed and the guides are kept.
-if {$::env(ECO_REROUTE) eq "all"} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::info FLW 968 "wires of all $destroyed routed signal nets destroyed, guides kept"
-}
+# guides inside a partition, and the wires to destroy
+eco_check_guides $block $nets
+eco_destroy_wires $block
 
 # clock network unchanged
 set clocks_after [clock_network $block]
