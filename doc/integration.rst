@@ -290,7 +290,7 @@ Revision B changes
      - 685 ps each way
    * - ``rpt_`` pins
      - south edge under tile 2, x 105.4 to 122.1 um
-     - edge under the notch, y 218.68 um (open, see below)
+     - edge under the notch, y 218.684 um, x 192.192 to 208.864 um, M7, in the base's order
    * - all other pins, budgets and behaviour
      - as listed
      - unchanged
@@ -307,9 +307,9 @@ Revision B changes
      - as built
      - at most 3% of each added or moved
 
-The base was meant to hold its ``rec_`` and ``rpt_`` port paths to 685 ps from the first placed run, so that the ECO moves pins and buffers only. The revision B port check (``scripts/check_revb_ports.tcl``) passes on the placed and the global-routed top, as given under `Boundary timing`_. Revision B has its own sign-off run with the same limits, which has not been set up yet.
+The base holds its ``rec_`` and ``rpt_`` port paths to 685 ps from the first placed run, so that the ECO moves pins and buffers only. The die is the L itself, so the edge under the notch is an edge of the block, and ``flow/rsm_top/eco_revb.tcl`` puts the 66 ``rpt_`` pins on it on every fourth M7 track, clear of the M7 straps, in the base's order. The span that they leave on the south edge stays empty. The ECO connects a spare buffer from the band or the notch band wherever a report port path comes within 20 ps of its budget on estimated wires, checks that no clock net or clock cell has changed, and routes again from the kept guides (``make revb-top``). The constraints of revision B (``constraints/rsm_top_revb.sdc``) set both budgets to 685 ps and read the base's file for the rest. Its sign-off configuration, ``signoff/rsm_top_revb.toml``, has the same limits, a frozen table whose start is the signed-off base's routed database, and its own port targets.
 
-The move of the ``rpt_`` pins is open. The edge under the notch lies inside the top's die rectangle, because the outline is built as the full rectangle with the quarter blocked. The pin placer puts pins only on the die boundary, so it cannot place the ``rpt_`` pins there. Revision B therefore needs a true L-shaped outline or another way to put pins on that edge, and none has been chosen or tried.
+The first trial ran on a copy of the third routed top (*Top, revision B ECO, first trial*): no cell was added or moved, one spare buffer took ``rpt_valid``, and the clock was unchanged. The locked limits' port entries for ``rec_`` and ``rpt_`` come ahead of revision B's own, and the first entry that matches binds, so sign-off's sdc check holds revision B's ports to the base's budgets. The slack check times them at 685 ps from the SDC.
 
 What is not checked
 -------------------

@@ -475,6 +475,6 @@ The chip top's revised floorplan sets the record interface to 685 ps each way an
 
 The base is built for it. The report output stage stands at the band's east end, where both the south pins and the notch-edge pins are within reach. The channel beside the reporter and the notch band carry the new route, and the top's flow places clusters of spare cells in the band and the notch band after global placement. The ``rec_`` and ``rpt_`` port paths meet 685 ps in the base, so that the ECO moves pins and buffers only. ``rpt_valid`` takes its reset gate from a reset synchronizer of the report output stage's own, beside the pins. The revision B port check (``scripts/check_revb_ports.tcl``) passes at the top's placement and global routing (*Top, placement with its scan chains*, *Top, routing*).
 
-The notch edge lies inside the top's die rectangle, where the pin placer cannot put pins, so revision B also needs another way to place the ``rpt_`` pins there. This is open, and *Integration notes*, section Revision B changes, gives the details.
+The die is the L polygon, so the notch edge is an edge of the block. The top's pin script places every pin itself, since the pin placer stops on the L.
 
-The frozen design's RTL and scripts stay as they are, so that the base database can always be rebuilt. The ECO is to be a script on the routed base database, and any RTL or test change it needs a patch that the Makefile applies to a copy. Revision B is to have its own sign-off configuration with the same limits, a list of what it keeps frozen and its own port targets. None of these exists yet, because the base is not routed.
+The frozen design's RTL and scripts stay as they are, so that the base database can always be rebuilt. The ECO is a script on the routed base database (``flow/rsm_top/eco_revb.tcl``, ``make revb-top``), and needs no RTL change. Revision B has its own constraints and sign-off configuration with the same limits, a frozen table and its own port targets (*Integration notes*, section Revision B changes).
