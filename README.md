@@ -2,44 +2,49 @@
 
 SANTOOR-RSM is a regular-expression set-match reporter for a query offload chip. Records arrive on a 64-bit AXI4-Stream and are handed whole, round robin, to four identical match tiles. Each tile steps two DFA lanes in lockstep on one byte per cycle, and every state that a lane enters reports the pattern IDs listed for it. A reporter drops the IDs already reported for the same record and sends each record's distinct IDs on a 64-bit valid/ready report stream. Rule tables are loaded over 32-bit AXI4-Lite. The block is built in ASAP7 at 800 MHz in three levels: the top `rsm_top`, the hardened tile `rsm_tile` (placed four times) and the hardened reporter `rsm_reporter`, with 44 SRAMs in all.
 
-![top level, merged GDS of the third routing run](runs/rsm_top_route3.png)
+![top level, merged GDS of the fourth routing run after its repair ECO](runs/rsm_top_route4.png)
 
 ## Targets and results
 
-The figures come from the partitions' fourth routing runs and the top's third, each taken to GDS and judged by a full sign-off run (runs/rsm_tile_route4.rst, runs/rsm_reporter_route4.rst, runs/rsm_top_route3.rst), and from the project's checks on those final databases. The tile was built at commit 254daab, the reporter at 2e1cf0d (its slew ECO) on the flow of 254daab, and the top at b4ffcf4; the sign-off runs used the configurations of commit 11c4b1a, whose pending list has since followed their results. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
+The tile's figures come from its fifth routing run (runs/rsm_tile_route5.rst, flow of commit a79b2e5), the reporter's from its fourth (runs/rsm_reporter_route4.rst, sign-off again at commit ac96557 with the top's new feed points) and the top's from its fourth routing run after the repair ECO, variant `repaired` (runs/rsm_top_route4.rst, flow of commit ac96557, sign-off at commit 901c7fb). Each was judged by a full sign-off run with `--record`, and the project's checks ran on the same final databases. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate. `make signoff` has not been run whole on these commits.
 
-| target | required | tile | reporter | top |
+| target | required | tile | reporter | top (base revision) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL, 27 checks pass, slew at FF on one net | SIGNOFF PASS (28 checks) | FAIL, 21 checks pass |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps, 40 ps uncertainty | +183.1 ps | +78.2 ps | -130.3 ps (record input stage) |
-| hold, 10 ps uncertainty | not negative at any corner | +7.8 ps | +11.6 ps | -76.9 ps SS, -38.5 ps FF (tile 3 into the distributor) |
-| slew | at most 0.32 ns | 10 pins of one net 11.7 ps over at FF | met (0.308 ns worst) | 244 pins over at SS, up to 0.596 ns |
-| static IR drop | 1% each partition, 2% top | 0.26% VDD, 0.26% VSS | 0.22% VDD, 0.37% VSS | 1.14% VDD, 0.94% VSS (6.19% and 4.55% before) |
-| router markers, shorts in the merged layout | none | 0, 0 | 0, 0 | 42 (from 165), 11 (from 19) |
-| DRC, no class of error beyond a stock block's | met | met | met | 7 rules, among them 49 M7.W.2 on the reporter's 1.088 um M7 straps |
-| power on the sustained workload | -- | 39.4 mW | 27.1 mW (77.1 before the memory clock gates) | 30.8 mW as sign-off counts it, with each tile by its Liberty view only |
-| utilization at placement (final beside it) | tile 52%, reporter 54%, within 1 point | 51.9% (54.6%) | 54.1% (57.8%) | -- |
-| outline (die area goal) | 26,000, 10,500, 175,000 um2 | 188.03 x 137.70 um, 25,892 um2 | 176.04 x 58.86 um, 10,362 um2 | L of 376.17 x 463.33 um, 174,288 um2 bounding box |
-| register clock after the tree, final SPEF | short and alike | 312.9 ps mean, 43.6 ps skew, memories 299.9 to 327.6 ps | 307.5 ps mean, 26.0 ps skew, memories 305.2 to 314.1 ps | balanced to the earlier tile, see Status |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | not signed off, see Status |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps, 40 ps uncertainty | +23.8 ps | +78.2 ps | -17.1 ps, 1 endpoint (distributor into the record input stage) |
+| hold, 10 ps uncertainty | not negative at any corner | +9.6 ps | +11.6 ps | -30.6 ps SS, -25.8 ps FF (channel stage into the register master) |
+| port skew at the port registers | at most 62.5 ps | met | met | 78.4 ps (channel stage) |
+| slew | at most 0.32 ns | met | met | 51 pins over at SS, up to 0.401 ns |
+| static IR drop | 1% each partition, 2% top | 0.26% VDD, 0.26% VSS | 0.22% VDD, 0.37% VSS | 1.32% VDD, 1.25% VSS |
+| router markers, shorts in the merged layout | none | 0, 0 | 0, 0 | 34, 21 |
+| DRC, no class of error beyond a stock block's | met | met | met | see runs/rsm_top_route4.rst |
+| power on the sustained workload | -- | 39.4 mW | 27.1 mW | 30.8 mW as sign-off counts it, with each partition by its own run |
+| utilization at placement (final beside it) | tile 52%, reporter 54%, within 1 point | 51.9% (54.9%) | 54.1% (57.8%) | -- |
+| outline (die area goal) | 26,000, 10,500, 175,000 um2 | 188.03 x 137.70 um, 25,891 um2 | 176.04 x 58.86 um, 10,362 um2 | L of 376.17 x 463.33 um, 174,288 um2 bounding box |
+| register clock after the tree, final SPEF | short and alike | 313.5 ps mean, 44.4 ps skew | 307.5 ps mean, 26.0 ps skew | 666.9 ps mean at the top's registers, tiles 614.4 to 671.6 ps, reporter 650.7 ps (flat, SS) |
+| plain channels | at most 12 um | -- | -- | 12.036 um between tile 1 and the reporter |
+| scan shift through every chain | passes | 2 chains, 6,827 flops | 2 chains, 2,749 flops | 12 chains, 31,768 flops |
 | scan rate | at least 3,200 MB/s | 3,200 MB/s | 3,200 MB/s | 3,200 MB/s |
 | line and branch coverage | at least 90% | 100%, 100% | 100%, 100% | 99.4%, 98.9% |
 | mutants | 26 of 30 and 14 of 20 in control logic | sign-off's check passes | 27 of 30, 17 of 20 | sign-off's check passes |
 
-The clock figures come from `make check-clock-BLOCK CLOCKED=6_final` and utilization from `make check-utilization-BLOCK`. The top was laid out on the tile's views of its first attempt (runs/rsm_tile_route4.rst), which differ from the final ones by hold buffers on the tile's input ports and one SLVT swap; the top's sign-off read the final views and its merged GDS holds the final layouts.
+The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_final`, the top's from flat timing (`make check-flat-timing-slow TOP_VARIANT=repaired`), and utilization from `make check-utilization-BLOCK`.
 
 ## Status
 
-`rsm_reporter` is signed off: `signoff run signoff/rsm_reporter.toml` gives SIGNOFF PASS on the database of runs/rsm_reporter_route4.rst. The tile misses only the slew limit at FF on one net, and the top is not signed off.
+`rsm_tile` and `rsm_reporter` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the databases of runs/rsm_tile_route5.rst and runs/rsm_reporter_route4.rst. The top is not signed off. Revision B has a scripted ECO, constraints and a sign-off configuration, and has been tried on a copy of an earlier routed top (runs/rsm_top_revb1.rst); it is not signed off.
 
-RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there (the top's shift-mode miss of 1.74 ns), and the reporter's register files have their clocks gated by their enables (the power report by group, runs/rsm_reporter_power.rst).
+RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there, and the reporter's register files have their clocks gated by their enables (runs/rsm_reporter_power.rst).
 
-Closed in this round: the reporter's outline derived again at 54% and its memory clocks gated (77.1 to 27.1 mW); the partitions' clock trees (the tile's mean from 469.8 to 312.9 ps, the cause in runs/rsm_tile_clock2.rst); the tile's router markers, drop and port-path hold; the top's L outline as its die, tiles 2 and 3 apart by 84 nm, the south strip for the pins' jogs, the pins under their regions, port buffers on `scan_in`, the structure allowances, the reset path in shift, and a grid that brings the top's drop within its share; the partitions' register means as the top's balance target and the port budgets measured on the routed top (doc/integration.rst); a repair ECO on a routed database (runs/rsm_top_eco1.rst), a slew ECO by threshold voltage, and the hand-off views target (`make handoff`).
+Closed in this round: the tile's slew at FF, by a fanout limit in the flow's own mode (sign-off passes at every corner), and a slew ECO that reads all three corners; the reporter's M7 straps within the deck's width (no M7.W.2 marker left); the top's tree balanced to the partitions' routed register means (tile-to-top hold from -76.9 to within the top's own registers); the repair ECO as the top's last stage (`make repair-top`), which took setup from -104.8 to -17.1 ps and slew misses from 239 to 51; the top's scan chains simulated through all twelve; revision B's ECO (`make revb-top`), constraints and sign-off configuration.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top: its tree was balanced to the tile's earlier register mean through a make fault (fixed), so tile-to-top paths miss hold by up to 76.9 ps at SS; setup -130.3 ps in the record input stage; 244 slew misses, since the repair ECO has not run on this database; 42 router markers and 11 shorts in the merged layout (first and last pins of the south groups above the strip, and the reporter's `list_data` nets beside tile 1); DRC markers in seven rules, 49 of them M7.W.2 on the reporter's 1.088 um M7 straps, which the deck does not allow. Next: straps of 0.544 um, wider strip windows, then a run from the clock tree on the fourth-run means, then the repair ECO.
-- Tile: 10 pins of one net 11.7 ps over the slew limit at FF. Next: the reporter's fanout limit in the tile's flow, from the clock tree.
-- Flat timing on these databases (`make check-flat-timing-slow`, `-fast`) fails with the top: setup -130.3 ps at SS, hold -99.3 ps at SS and -78.2 ps at FF, the tiles' registers clocked 558 to 602 ps and the top's 739 ps at SS. The scan shift simulation has not been run on them. `make signoff` has not been run whole. Revision B's ECO is not started; the L die gives it a real edge under the notch.
+- Top timing: eight hold paths from the channel stage into the register master miss by up to 30.6 ps, and the channel stage's port register is clocked 78.4 ps before the mean, because the ECO's full reroute also routes the clock nets again after the repair has timed them. Setup misses by 17.1 ps on one path and 51 pins miss the slew limit on nets that cross a partition on M7.
+- Top layout: 34 router markers and 21 shorts in the merged layout, at the L's inner corner beside tile 1, in tile 2 above the south strip where 1.5 um between the pin windows stays blocked, and at the reporter's west pins, where top nets short through the reporter's own wires in its opened pin strip. Opening the abstracts on the pin layer alone left pins without access (runs/rsm_top_route4.rst). Global routing still ends with 5,172 of wire overflow, whose place has not been read.
+- The channel between tile 1 and the reporter is 12.036 um against 12 um.
+- Revision B: sign-off's sdc check holds its `rec_` and `rpt_` ports to the locked limits' base budgets, whose port entries bind ahead of its own 685 ps; its slack check times them at 685 ps. It has not run on the repaired base.
+- `make signoff` has not been run whole, and `make handoff` has not run on these final databases.
 
 ## Use
 
@@ -58,7 +63,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make BLOCK-picture` | a picture of the routed level from its GDS |
 | `make means-top`, `make budgets-top` | the partitions' register means that the top's tree balances to, and the port budgets measured on the routed top |
 | `make handoff` | the hand-off views of every level (doc/integration.rst, Hand-off views) |
-| `make place-top`, `make final-top`, `make check-revb-top` | the top on the partitions' views through placement and to GDS, and its revision B port check |
+| `make place-top`, `make final-top`, `make repair-top` | the top on the partitions' views through placement, to GDS, and the repair ECO that gives its signed-off variant `repaired` |
+| `make revb-top`, `make check-revb-top`, `make check-revb-final-top` | revision B by ECO on the repaired base, and its port check at 685 ps on the placed base or its final database |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and every project check |
 | `make BLOCK-checks`, `make BLOCK-check-floorplan` | the placed-design checks and the floorplan check |
 | `make check-four-state`, `make check-scan-BLOCK` (also `rsm_top`), `make check-slvt-BLOCK`, `make check-clock-BLOCK`, `make check-utilization-BLOCK`, `make check-channels-top`, `make check-flat-timing` | the project's own checks (runs/checks.rst) |
