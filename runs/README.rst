@@ -380,4 +380,35 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - --
      - `rsm_top_revb1.rst <rsm_top_revb1.rst>`_
 
+   * - top route 4
+     - ``rsm_top``
+     - detailed routing (variant ``r4``, then ``base``): straps within the deck, wider strip windows, balance to the routed means
+     - -104.8
+     - --
+     - -47.5
+     - 5,172 (wire)
+     - 36
+     - --
+     - `rsm_top_route4.rst <rsm_top_route4.rst>`_
+   * - top route 4, repaired
+     - ``rsm_top``
+     - repair ECO on the fourth routed top to GDS (variant ``repaired``), sign-off failed
+     - -17.1
+     - -17.1
+     - -30.6
+     - --
+     - 34
+     - --
+     - `rsm_top_route4.rst <rsm_top_route4.rst>`_
+   * - top revision B 2
+     - ``rsm_top``
+     - revision B ECO on the repaired base to GDS (variant ``revb``), sign-off failed on the base's misses
+     - -15.6
+     - -18.6
+     - -32.4
+     - --
+     - 20
+     - --
+     - `rsm_top_revb2.rst <rsm_top_revb2.rst>`_
+
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -459,3 +459,44 @@ On the fourth partition runs and the third top run
      - slow corner: setup -130.3 ps, hold -99.3 ps; fast corner: setup +296.8 ps, hold -78.2 ps; fail (the top's tree balanced to the tile's earlier mean, runs/rsm_top_route3.rst)
 
 Not run on these databases: the scan shift simulations, the SLVT share, the channel widths, the flat timing of the shift mode and the revision B port check.
+
+On the tile's fifth run, the reporter's fourth and the top's fourth after its repair ECO
+------------------------------------------------------------------------------------------
+
+The top's checks read its variant ``repaired`` (``VARIANT=repaired``, ``TOP_VARIANT=repaired``), and those marked revision B its variant ``revb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - utilization
+     - tile
+     - 51.9% at placement against 52% (54.9% final), pass
+   * - SLVT share
+     - tile
+     - 8.3% of 45,767 cells, pass
+   * - clock report (``CLOCKED=6_final``)
+     - tile, top
+     - 313.5 ps mean and 44.4 ps register skew, memories 299.2 to 327.3 ps; the top's registers 564.0 to 725.0 ps (161.0 ps), its five partition clock pins 344.4 to 401.4 ps
+   * - scan shift simulation
+     - tile, reporter, top, revision B
+     - 6,827, 2,749, 31,768 and 31,768 scan flops through every chain, pass
+   * - channels
+     - top
+     - tile 1 to the reporter 12.036 um against 12 um, fail; the others 12.000, 11.964 and 36 um (band), tiles 2 and 3 abutted at 84 nm
+   * - flat timing, func mode
+     - all three levels
+     - slow corner: setup -17.1 ps, hold -30.6 ps; fast corner: setup +366.2 ps, hold -25.8 ps; fail on the top's own paths (runs/rsm_top_route4.rst)
+   * - flat timing, shift mode
+     - all three levels
+     - fast corner: setup +1,037.0 ps, hold -25.8 ps, fail on the same path
+   * - flat timing, func mode, revision B
+     - all three levels
+     - slow corner: setup -15.6 ps, hold -32.4 ps, fail
+   * - revision B port check (``make check-revb-final-top``)
+     - top, revision B
+     - at 685 ps: ``rec_`` inputs +247.0 ps, outputs +281.8 ps, ``rpt_`` inputs +306.4 ps, outputs +280.1 ps, pass
+
+The first shift-mode run of flat timing read -4,712.9 ps from ``scan_en`` into ``axil_wready`` and then -1,530.7 ps from ``cfg_rst_n``. The script frees ``scan_en`` at the port in the shift mode, so that the clock gates pass clock edges, and holds the scan flops' enables instead, which left both ports timed as data through the gates and through the reset synchronizers' shift bypass. Sign-off's shift mode holds ``scan_en`` at 1, where both are constant, so the script now gives the three ports false paths in that mode. Not run on these databases: the four-state simulation (its RTL has not changed) and the reporter's SLVT share, utilization and clock report, whose database has not changed since *Reporter, fourth routing run*.
