@@ -65,13 +65,13 @@ First review
      - serious
      - The top is fed at points along the M9 straps under each 16 um pad, and its straps are densest over the reporter.
      - signoff ir of ``rsm_top`` with sources along the M9 straps
-     - Run on the routed top. The second routing run failed at 6.19% on VDD and 4.55% on VSS, worst at the reporter, and the drop was then analysed by path (*Top drop by layer, and a denser upper grid*). With the denser M7 and M8 straps and the reporter's memory clocks gated, the third routing run's drop is within the 2% share (*Top, third routing run*).
+     - Run on the routed top. The second routing run failed at 6.19% on VDD and 4.55% on VSS, worst at the reporter, and the drop was then analysed by path (*Top drop by layer, and a denser upper grid*). With the denser M7 and M8 straps and the reporter's memory clocks gated, the third routing run's drop is within the 2% share (*Top, third routing run*), and the fourth run's, with the reporter's M7 straps at 0.544 um every 2.5 um, reads 1.32% on VDD and 1.25% on VSS (*Top, fourth routing run and its repair ECO*).
    * - R9
      - A tile's M6 straps fed only where the top's M7 straps land, 94 um apart, drop about 2.1%. Neither level's analysis sees it, because each partition was fed at all of its M6 pins.
      - moderate
      - The top's M7 straps over the partitions stand at most 50 um apart for each net, and each partition's IR analysis is fed at those positions.
      - signoff ir of ``rsm_tile`` and ``rsm_reporter`` fed at the top's M7 strap positions
-     - Run on both routed partitions, fed where the top's M7 straps cross their M6 straps (every 20 um over the tile and every 5 um over the reporter since the denser top grid). Both pass in their fourth routing runs, the reporter at 0.22% on VDD and 0.37% on VSS (*Reporter, fourth routing run*) and the tile within 1% (*Tile, fourth routing run*).
+     - Run on both routed partitions, fed where the top's M7 straps cross their M6 straps (every 20 um over the tile and every 2.5 um over the reporter since the top's fourth grid). Both pass, the reporter at 0.22% on VDD and 0.37% on VSS (*Reporter, fourth routing run*) and the tile at 0.26% on each net (*Tile, fifth routing run*).
    * - R10
      - A pattern ends on a record's last byte with the next record directly behind. With one state register for hold and report, the match is lost to the start-state select, and with a stall on the next first byte the old state is read again.
      - moderate
@@ -119,7 +119,7 @@ First review
      - minor
      - The channel beside the reporter ends at the reporter's north edge (y 206.63 um as built), where the notch band starts. The top's flow derives both strips from one set of positions.
      - floorplan check (``scripts/check_floorplan.tcl``) on the placed top
-     - The top's floorplan was built with both strips taken from one set of positions, and the top was placed and routed to GDS (*Top, second routing run*). The channel check passed on the placed and the final top, with the widest plain channel at 12.000 and 11.964 um (*Project checks*). The floorplan check holds only the partitions and has not been run on the top, so no run compares the two strips directly.
+     - The top's floorplan was built with both strips taken from one set of positions, and the top was placed and routed to GDS (*Top, second routing run*). The channel check passed on the placed and the final rectangular top, with the widest plain channel at 12.000 and 11.964 um. On the L of the fourth run it fails: the channel between tile 1 and the reporter is 12.036 um, since tile 3 stands 84 nm east of tile 2 and the reporter stands flush with the east edge (*Project checks*). The floorplan check holds only the partitions and has not been run on the top, so no run compares the two strips directly.
    * - R18
      - At FF, a flop, the select and the address wire reach the bank pins about 46 ps after the clock against 60 ps of hold time and uncertainty. Repair on the shared address net would slow the loop by 70 to 140 ps at SS.
      - minor
