@@ -76,7 +76,7 @@ Chip integration must provide what the block was closed against.
    * - host DMA block
      - the northeast quarter given above, which holds no cell, wire or strap of the block. The chip must take the L from the top's database or clear the abstract's obstructions over the quarter before it places the host DMA block there, and it routes nothing over the L itself.
 
-The target has been run on the partitions' third routed databases and on an earlier routed top with a rectangular die (variant ``fix``), whose constraints were given the same ``VIEWS_WITHOUT_DRIVER`` condition as the partitions'. It has not yet been run on the base revision's final databases, and no view of revision B exists.
+The target has been run for both revisions on the final databases of the tile's fifth and the reporter's fourth routing runs: the base from the top's variant ``repaired`` (``make handoff HANDOFF_FINAL_rsm_top=build/flow/rsm_top/results/asap7/rsm_top/repaired``, after ``make budgets-top VARIANT=repaired``), and revision B from its variant ``revb`` with ``REVISION=b``, its own constraints (``HANDOFF_SDC_rsm_top=constraints/rsm_top_revb.sdc``) and budgets measured on it. Neither revision is signed off at the top, so its views describe a layout with the misses listed in the README.
 
 Pins
 ----

@@ -32,7 +32,7 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 ## Status
 
-`rsm_tile` and `rsm_reporter` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the databases of runs/rsm_tile_route5.rst and runs/rsm_reporter_route4.rst. The top is not signed off. Revision B has a scripted ECO, constraints and a sign-off configuration, and has been tried on a copy of an earlier routed top (runs/rsm_top_revb1.rst); it is not signed off.
+`rsm_tile` and `rsm_reporter` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the databases of runs/rsm_tile_route5.rst and runs/rsm_reporter_route4.rst. The top is not signed off. Revision B is taken by ECO on the repaired base (`make revb-top`, runs/rsm_top_revb2.rst): the 66 `rpt_` pins stand on the notch edge, no cell was added or moved, one spare buffer was connected, the clock is unchanged, its frozen check passes and its port check passes at 685 ps; its sign-off fails only where the base's does (setup -15.6 ps, hold -32.4 ps, 49 slews, 20 router markers), so it is not signed off either. The hand-off views of both revisions were built from these databases (`make handoff`, doc/integration.rst), and they describe layouts that are not signed off.
 
 RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there, and the reporter's register files have their clocks gated by their enables (runs/rsm_reporter_power.rst).
 
@@ -44,7 +44,7 @@ Open, each with its figure in `signoff/pending`:
 - Top layout: 34 router markers and 21 shorts in the merged layout, at the L's inner corner beside tile 1, in tile 2 above the south strip where 1.5 um between the pin windows stays blocked, and at the reporter's west pins, where top nets short through the reporter's own wires in its opened pin strip. Opening the abstracts on the pin layer alone left pins without access (runs/rsm_top_route4.rst). Global routing still ends with 5,172 of wire overflow, whose place has not been read.
 - The channel between tile 1 and the reporter is 12.036 um against 12 um.
 - Revision B: sign-off's sdc check holds its `rec_` and `rpt_` ports to the locked limits' base budgets, whose port entries bind ahead of its own 685 ps; its slack check times them at 685 ps. It has not run on the repaired base.
-- `make signoff` has not been run whole, and `make handoff` has not run on these final databases.
+- `make signoff` has not been run whole, and release 1.0 is not named, since no `make signoff` run from a clean checkout exists.
 
 ## Use
 
