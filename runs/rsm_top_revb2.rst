@@ -14,7 +14,7 @@ Revision B was taken by ECO (``make revb-top NUM_CORES=8``, commit 836d001) on t
 
 Detailed routing took 37 minutes on eight threads at a peak of 12.4 GB and ended with 20 markers after fourteen iterations, none on a report net. They stand where the base has them: at the L's inner corner beside tile 1 and inside tile 2 above the south strip.
 
-Sign-off (``signoff run signoff/rsm_top_revb.toml -D variant=revb -j 6 --record``) passed frozen (14 of 14, with the report ports and the spare cells under ``except``), equivalence, bench, gate-level simulation, coverage, crossings, the constraint checks, the drop and the cell count goal. It failed where the base fails, on paths and nets that the ECO does not touch:
+Sign-off (``signoff run signoff/rsm_top_revb.toml -D variant=revb -j 6 --record``) ended in SIGNOFF FAIL with 24 checks passed, among them frozen (14 of 14, with the report ports and the spare cells under ``except``), equivalence, bench, gate-level simulation, coverage, crossings, the constraint checks, the drop, levels and the goals with the cell count (0%). Its pending rows were written after the run had started, so routing, drc, lvs, slack, clocks and electrical count as failed, not open. They fail where the base fails, on paths, nets and places that the ECO does not touch:
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,9 @@ Sign-off (``signoff run signoff/rsm_top_revb.toml -D variant=revb -j 6 --record`
    * - shorts in the merged layout
      - 21
      - 15
+   * - DRC rules that stock blocks never break
+     - six (no M7.W.2)
+     - seven, the base's six and 2 M4.S.2 at the reporter's southwest corner (x 200.34 um, y 152.22 um)
    * - cells added or moved against the base
      - --
      - 0 of 10,674 (0.00%), one spare connected
