@@ -17,7 +17,7 @@ The tile's figures come from its fifth routing run (runs/rsm_tile_route5.rst, fl
 | slew | at most 0.32 ns | met | met | 51 pins over at SS, up to 0.401 ns |
 | static IR drop | 1% each partition, 2% top | 0.26% VDD, 0.26% VSS | 0.22% VDD, 0.37% VSS | 1.32% VDD, 1.25% VSS |
 | router markers, shorts in the merged layout | none | 0, 0 | 0, 0 | 34, 21 |
-| DRC, no class of error beyond a stock block's | met | met | met | see runs/rsm_top_route4.rst |
+| DRC, no class of error beyond a stock block's | met | met | met | six rules (124 markers) where the top's wires enter the partitions' pin strips; no M7.W.2 left |
 | power on the sustained workload | -- | 39.4 mW | 27.1 mW | 30.8 mW as sign-off counts it, with each partition by its own run |
 | utilization at placement (final beside it) | tile 52%, reporter 54%, within 1 point | 51.9% (54.9%) | 54.1% (57.8%) | -- |
 | outline (die area goal) | 26,000, 10,500, 175,000 um2 | 188.03 x 137.70 um, 25,891 um2 | 176.04 x 58.86 um, 10,362 um2 | L of 376.17 x 463.33 um, 174,288 um2 bounding box |
