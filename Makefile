@@ -93,6 +93,8 @@ ECO_SLEW_MARGIN = 20
 ECO_CAP_MARGIN = 20
 ECO_GLOBAL_ROUTER = fastroute
 ECO_REROUTE = all
+# a level's clock trim after the reroute (none by default)
+ECO_CLOCK_TRIM =
 %-eco-repair: NUM_CORES = 4
 %-eco-repair:
 	test "$(VARIANT)" != base -a "$(VARIANT)" != "$(FROM)"
@@ -102,9 +104,12 @@ ECO_REROUTE = all
 	ECO_GLOBAL_ROUTER=$(ECO_GLOBAL_ROUTER) ECO_REROUTE=$(ECO_REROUTE) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	ECO_CLOCK_BEFORE=$(CURDIR)/$(call results,$*)/eco_clock_before.txt \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_1_eco_repair
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-6_1_fill
+	$(if $(ECO_CLOCK_TRIM),ECO_CLOCK_BEFORE=$(CURDIR)/$(call results,$*)/eco_clock_before.txt \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(ECO_CLOCK_TRIM) RUN_LOG_NAME_STEM=6_1_clock_trim)
+	$(call orfs,$*) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Slew ECO by threshold voltage on a final database (flow/common/eco_vt.tcl),
 # then its GDS again; a database with no pin over its slew limit stays as it is

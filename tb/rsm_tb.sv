@@ -378,6 +378,35 @@ module rsm_tb;
   always @(negedge core_rst_n) core_resets++;
   always @(negedge cfg_rst_n) cfg_resets++;
 
+  // Digests of the outputs at every rising edge of their clock: the handshake
+  // outputs in every cycle, and the data and response outputs in the cycles
+  // where their valid is high (elsewhere a register without a reset may hold
+  // a random start value). Two netlists that give the same digests on the same
+  // run drive every output in the same cycle with the same value, which is how
+  // revision B is shown to add no cycle to the base (make check-revb-latency).
+  logic [63:0] core_digest = 64'hcbf29ce484222325;
+  logic [63:0] cfg_digest = 64'hcbf29ce484222325;
+  function automatic logic [63:0] digest_step(logic [63:0] digest, logic [63:0] word);
+    return (digest ^ word) * 64'h00000100000001b3;
+  endfunction
+  initial forever begin
+    @(posedge core_clk);
+    core_digest = digest_step(core_digest, {62'h0, rec_tready, rpt_valid});
+    if (rpt_valid) begin
+      core_digest = digest_step(core_digest, rpt_data);
+    end
+  end
+  initial forever begin
+    @(posedge cfg_clk);
+    cfg_digest = digest_step(cfg_digest, {59'h0, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid});
+    if (axil_bvalid) begin
+      cfg_digest = digest_step(cfg_digest, {62'h0, axil_bresp});
+    end
+    if (axil_rvalid) begin
+      cfg_digest = digest_step(cfg_digest, {30'h0, axil_rresp, axil_rdata});
+    end
+  end
+
   initial forever begin
     bit reset_event;
     @(posedge core_clk);
@@ -1752,6 +1781,7 @@ module rsm_tb;
       fail($sformatf("%0d records never ended", numbers_open));
     end
     $display("FIGURE cycles %0d", core_cycle);
+    $display("DIGEST ports core %016h cfg %016h", core_digest, cfg_digest);
     $display("%s: %0d report words, %0d beats, %0d errors", test_name, report_count, beats_accepted, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -59,6 +59,17 @@ foreach corner $corners {
 }
 report_corners "before the ECO"
 
+# Clock arrivals on the routed base's wires, which the repair times against:
+# each register clock pin's latest (slow) and earliest (fast) rise. A level's
+# clock trim after the reroute reads them (ECO_CLOCK_BEFORE).
+if {[info exists ::env(ECO_CLOCK_BEFORE)] && $::env(ECO_CLOCK_BEFORE) ne ""} {
+  set channel [open $::env(ECO_CLOCK_BEFORE) w]
+  foreach pin [all_registers -clock_pins] {
+    puts $channel [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  close $channel
+}
+
 # The top is routed globally by the three-dimensional router, whose routes the
 # resizer cannot follow (RSZ-0074), so only a partition keeps FastRoute's
 # incremental mode open during the repair.
@@ -96,6 +107,94 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 50
 report_corners "after repair, not extracted"
+
+# Drivers of the pins still over their slew limit at any corner are swapped to
+# a stronger cell of the same function and flavor (the weakest with twice the
+# drive, where there is one), up to three steps.
+# The resizer leaves its own long-wire repeaters at BUFx2, and the top's
+# fourth run ended with 51 pins over the limit at SS, most of them on nets of
+# 140 to 250 um across a partition on M7 driven by BUFx2 repeaters or port
+# buffers, or on scan flops (SDFHx1) in the band's crowded west end, whose
+# stronger twins the flow otherwise leaves out. Wires stay as they are, so the
+# extracted parasitics still hold for the check after each step.
+proc stronger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast flavor]} {
+    return ""
+  }
+  # the weakest with twice the drive or more, else the strongest there is
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavor}\$" $name -> other_drive]} {
+        continue
+      }
+      if {$other_drive <= $drive} {
+        continue
+      }
+      set doubled [expr {$other_drive >= 2 * $drive}]
+      set best_doubled [expr {$best_drive >= 2 * $drive}]
+      if {$best ne "" && !($doubled && (!$best_doubled || $other_drive < $best_drive))
+          && !(!$doubled && !$best_doubled && $other_drive > $best_drive)} {
+        continue
+      }
+      # the flow's own exclusions hold, except the scan flops' stronger twins
+      set excluded 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name] && !([string match SDF* $base] && $pattern eq "SDF*")} {
+          set excluded 1
+        }
+      }
+      if {!$excluded} {
+        set best $name
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+proc slew_drivers {} {
+  set drivers {}
+  foreach corner $::corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![string match "*(VIOLATED)*" $line]} {
+        continue
+      }
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {![[$inst getMaster] isBlock] && [lsearch -exact $drivers $inst] < 0} {
+          lappend drivers $inst
+        }
+      }
+    }
+  }
+  return $drivers
+}
+set upsized 0
+for {set step 0} {$step < 3} {incr step} {
+  set changed 0
+  foreach inst [slew_drivers] {
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      replace_cell [$inst getName] $master
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr upsized $changed
+}
+utl::info FLW 977 "$upsized drivers of pins over the slew limit made stronger"
+report_corners "after driver sizing, not extracted"
 
 # new and changed cells
 set touched {}

@@ -21,12 +21,21 @@ if {[llength $corners] != 6 || [lsearch -exact $corners [list $notch_x $notch_y]
 
 # rows end at the partitions' east edge
 # the die is rounded up to whole sites, and the sliver beyond the partitions is left without rows
-set east_end [plan_dbu $::die_width]
+# and beside the reporter at its east edge, which stands up to 84 nm short of
+# the die's edge (plan.tcl), so that no row or rail is left in that sliver
+set die_end [plan_dbu $::die_width]
+set reporter_end [plan_dbu [expr {$::reporter_x + $::reporter_width}]]
+set reporter_y0 [plan_dbu $::reporter_y]
+set reporter_y1 [plan_dbu $::notch_y]
 set cut 0
 foreach row [$::plan_block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $notch_y && [$box xMax] > $notch_x} {
     utl::error FLW 905 "row [$row getName] reaches into the host DMA quarter"
+  }
+  set east_end $die_end
+  if {[$box yMax] > $reporter_y0 && [$box yMin] < $reporter_y1} {
+    set east_end $reporter_end
   }
   if {[$box xMax] <= $east_end} {
     continue

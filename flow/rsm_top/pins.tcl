@@ -85,11 +85,13 @@ foreach bterm [$::plan_block getBTerms] {
 # The windows reach 4 um past each group: at 1 um the first and last pins of
 # each group still jogged on M6 inside tile 2 just above the strip (22 router
 # markers and shorts to its supply straps in the third top run).
+# The two groups share one window: with a window each, the 1.5 um between
+# them stayed blocked, and nets of the groups' inner pins jogged on M6 inside
+# tile 2 above it (x 123.3 to 123.6 um, the fourth top run).
 set strip_top [plan_dbu $::south_strip]
 set margin 4.0
-set open [list [expr {$axil_start - $margin}] [expr {$axil_end + $margin}] \
-  [expr {$rpt_start - $margin}] [expr {$rpt_end + $margin}]]
-foreach {from to} [list 0 [lindex $open 0] [lindex $open 1] [lindex $open 2] [lindex $open 3] $::die_width] {
+set open [list [expr {$axil_start - $margin}] [expr {$rpt_end + $margin}]]
+foreach {from to} [list 0 [lindex $open 0] [lindex $open 1] $::die_width] {
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $::plan_block [[$::plan_db getTech] findLayer $layer] \
       [plan_dbu $from] 0 [plan_dbu $to] $strip_top
@@ -101,11 +103,19 @@ foreach {from to} [list 0 [lindex $open 0] [lindex $open 1] [lindex $open 2] [li
 # 1's east edge and the reporter's west edge and dropped from them onto M6 in
 # the channel, so that the via's M6 stood inside the partition (14 markers and
 # shorts to tile 1's supply in the third top run). M7 is blocked 1 um inside
-# both edges along the channel.
+# both edges along the channel, and inside tile 1's east edge up to its north
+# edge: ended at the notch, it left nets turning onto M7 there, 84 nm from the
+# notch's edge (15 markers at the L's inner corner in the fourth top run).
 set m7 [[$::plan_db getTech] findLayer M7]
 odb::dbObstruction_create $::plan_block $m7 \
   [plan_dbu [expr {$::tile_width - 1.0}]] [plan_dbu $::tile1_y] \
-  [plan_dbu $::tile_width] [plan_dbu $::dma_y]
+  [plan_dbu $::east_x] [plan_dbu [expr {$::tile1_y + $::tile_height}]]
+# The die's 84 nm between tile 1's east edge and the notch's edge, above the
+# notch, holds no wire: every routing layer is blocked there.
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $::plan_block [[$::plan_db getTech] findLayer $layer] \
+    [plan_dbu $::tile_width] [plan_dbu $::dma_y] [plan_dbu $::east_x] [plan_dbu $::die_height]
+}
 odb::dbObstruction_create $::plan_block $m7 \
   [plan_dbu $::reporter_x] [plan_dbu $::reporter_y] \
   [plan_dbu [expr {$::reporter_x + 1.0}]] [plan_dbu $::notch_y]

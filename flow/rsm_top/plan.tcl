@@ -47,7 +47,10 @@ set ::die_width [expr {$::east_x + $::tile_width}]
 proc plan_snap_down {value} {
   return [expr {floor($value / $::pin_pitch + 1e-6) * $::pin_pitch}]
 }
-set ::reporter_x [plan_snap_down [expr {$::die_width - $::reporter_width}]]
+# The reporter stands as far east as the die allows, but no more than 12 um from
+# tile 1's east edge: flush with the die's edge, the channel beside it was
+# 12.036 um (the fourth top run), since tile 3 sets that edge.
+set ::reporter_x [plan_snap_down [expr {min($::die_width - $::reporter_width, $::tile_width + 12.0)}]]
 set ::reporter_y [plan_snap_down [expr {$::tile2_y + $::tile_height + $::channel_height}]]
 set ::notch_y [expr {$::reporter_y + $::reporter_height}]
 set ::dma_y [expr {$::notch_y + $::notch_height}]
@@ -63,7 +66,7 @@ set spare_y [expr {$die_y - $::die_height}]
 if {$spare_x < 0 || $spare_x > 0.06 || $spare_y < 0 || $spare_y > 0.28} {
   utl::error FLW 902 "die is $die_x x $die_y um, the partitions need $::die_width x $::die_height um"
 }
-foreach {name width} [list "beside the reporter" [expr {$::reporter_x - $::east_x}] \
+foreach {name width} [list "beside the reporter" [expr {$::reporter_x - $::tile_width}] \
                           "north of tile 3" [expr {$::reporter_y - $::tile2_y - $::tile_height}]] {
   if {$width < 0 || $width > 12.0} {
     utl::error FLW 903 "channel $name is $width um, allowed 0 to 12 um"

@@ -38,14 +38,22 @@ $(BUILD)/rsm_tile/views/rsm_tile.lef:
 $(BUILD)/rsm_reporter/views/rsm_reporter.lef:
 	$(MAKE) rsm_reporter-views
 
-# the partitions' abstracts with their pin edges opened for the top's router
-$(RSM_TOP_ABSTRACTS)/rsm_tile.lef: $(RSM_TILE_VIEWS)/rsm_tile.lef flow/rsm_top/trim_abstract.py
+# the partitions' abstracts with their pin edges opened for the top's router,
+# and the partitions' own shapes in the opened strips written back from their
+# routed databases (pins' wires as pin shapes, all else as obstructions)
+$(RSM_TOP_ABSTRACTS)/rsm_tile.shapes: $(RSM_TILE_FINAL)/6_final.odb flow/rsm_top/strip_shapes.py
 	mkdir -p $(@D)
-	python3 flow/rsm_top/trim_abstract.py $< $@
+	openroad -python -exit -no_init flow/rsm_top/strip_shapes.py $< 1.0 $@
 
-$(RSM_TOP_ABSTRACTS)/rsm_reporter.lef: $(RSM_REPORTER_VIEWS)/rsm_reporter.lef flow/rsm_top/trim_abstract.py
+$(RSM_TOP_ABSTRACTS)/rsm_reporter.shapes: $(RSM_REPORTER_FINAL)/6_final.odb flow/rsm_top/strip_shapes.py
 	mkdir -p $(@D)
-	python3 flow/rsm_top/trim_abstract.py $< $@
+	openroad -python -exit -no_init flow/rsm_top/strip_shapes.py $< 1.0 $@
+
+$(RSM_TOP_ABSTRACTS)/rsm_tile.lef: $(RSM_TILE_VIEWS)/rsm_tile.lef $(RSM_TOP_ABSTRACTS)/rsm_tile.shapes flow/rsm_top/trim_abstract.py
+	python3 flow/rsm_top/trim_abstract.py $< $@ --shapes $(word 2,$^)
+
+$(RSM_TOP_ABSTRACTS)/rsm_reporter.lef: $(RSM_REPORTER_VIEWS)/rsm_reporter.lef $(RSM_TOP_ABSTRACTS)/rsm_reporter.shapes flow/rsm_top/trim_abstract.py
+	python3 flow/rsm_top/trim_abstract.py $< $@ --shapes $(word 2,$^)
 
 abstracts-top: $(RSM_TOP_VIEWS) $(RSM_MEAN_FILES)
 
@@ -109,6 +117,13 @@ revb-top:
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # revision B's rec_ and rpt_ port paths at 685 ps on its final database
+# Revision B adds no cycle: the gate-level runs of sign-off's gatesim step on
+# the base's and revision B's final netlists give the same port digests
+# (scripts/check_revb_latency.py)
+.PHONY: check-revb-latency
+check-revb-latency:
+	python3 scripts/check_revb_latency.py build/signoff/rsm_top/gatesim/final build/signoff/rsm_top_revb/gatesim/final
+
 check-revb-final-top:
 	$(MAKE) check-revb-top VARIANT=$(REVB) REVB_ODB=$(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB)/6_final.odb
 
@@ -167,3 +182,9 @@ budgets-top-slow budgets-top-fast: budgets-top-%: $(RSM_MEAN_FILES)
 
 # the top's global routes come from the three-dimensional router (global_route.tcl)
 rsm_top-eco-repair: ECO_GLOBAL_ROUTER = cugr
+# The full reroute routes the clock nets again, and the branches' balance is
+# restored after it by the chains' threshold voltage (eco_clock_trim.tcl). The
+# hold margin is 20 ps: after the fourth run's reroute, leaves in the band's
+# crowded west end moved up to 35 ps at FF against the 10 ps margin then.
+rsm_top-eco-repair: ECO_CLOCK_TRIM = flow/rsm_top/eco_clock_trim.tcl
+rsm_top-eco-repair: ECO_HOLD_MARGIN = 20

@@ -10,7 +10,15 @@ The abstract's obstruction ends where the block's shapes end, 0.48 um short of
 the outline on the side away from the pins. Mirrored at the die's edge, that
 sliver let the router run the south pins' nets along the edge under two tiles
 and up the die's far side, so the copy first covers the whole outline on each
-metal layer."""
+metal layer.
+
+With --shapes (strip_shapes.py, from the partition's routed database), the
+partition's own shapes inside the opened strips are written back: the wires of
+a pin's net on the opened layers become part of that pin, since they are the
+same conductor and the top's router may join them, and every other shape, the
+vias of the pins' nets among them, becomes an obstruction on its layer, so that
+the top's router keeps its spacing to them.
+"""
 import argparse
 import re
 
@@ -18,6 +26,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("lef")
 parser.add_argument("out")
 parser.add_argument("--layers", nargs="+", default=["M4", "M5", "M6"])
+parser.add_argument("--cuts", nargs="+", default=["V4", "V5"])
+parser.add_argument("--shapes")
 args = parser.parse_args()
 
 text = open(args.lef).read()
@@ -53,6 +63,48 @@ def cut(rect, box):
     return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
 
 
+def clip(rect, box):
+    x1, y1, x2, y2 = rect
+    bx1, by1, bx2, by2 = box
+    piece = (max(x1, bx1), max(y1, by1), min(x2, bx2), min(y2, by2))
+    return piece if piece[2] > piece[0] and piece[3] > piece[1] else None
+
+
+# the partition's shapes in the opened strips
+pin_rects = {}
+kept = {}
+if args.shapes:
+    listed = 0
+    for number, line in enumerate(open(args.shapes), 1):
+        fields = line.split()
+        if len(fields) != 7:
+            raise SystemExit(f"trim_abstract: {args.shapes} line {number} unparsed: {line!r}")
+        layer, net, pin = fields[:3]
+        rect = tuple(float(value) for value in fields[3:])
+        listed += 1
+        if layer not in args.layers and layer not in args.cuts:
+            continue
+        for box in boxes:
+            piece = clip(rect, box)
+            if piece is None:
+                continue
+            if pin != "-" and layer in args.layers:
+                pin_rects.setdefault(pin, {}).setdefault(layer, set()).add(piece)
+            else:
+                kept.setdefault(layer, set()).add(piece)
+    if listed == 0:
+        raise SystemExit(f"trim_abstract: no shape in {args.shapes}")
+    for pin in pin_rects:
+        if not re.search(r"PIN " + re.escape(pin) + r"\n", text):
+            raise SystemExit(f"trim_abstract: pin {pin} of {args.shapes} is not in {args.lef}")
+    for pin, layers in pin_rects.items():
+        begin = text.index(f"PIN {pin}\n")
+        port_end = text.index("    END\n", text.index("    PORT\n", begin))
+        added = "".join(f"      LAYER {layer} ;\n" + "".join(
+            f"        RECT  {x1:.4f} {y1:.4f} {x2:.4f} {y2:.4f} ;\n" for x1, y1, x2, y2 in sorted(rects))
+            for layer, rects in sorted(layers.items()))
+        text = text[:port_end] + added + text[port_end:]
+
 start = text.index("  OBS")
 end = text.index("  END", start)
 lines = ["  OBS"]
@@ -63,8 +115,14 @@ for layer, body in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^;]*;\n)+)", text[sta
     if layer in args.layers:
         for box in boxes:
             rects = [piece for rect in rects for piece in cut(rect, box)]
+    rects += sorted(kept.pop(layer, ()))
     lines.append(f"    LAYER {layer} ;")
-    lines.extend(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;" for x1, y1, x2, y2 in rects)
+    lines.extend(f"     RECT  {x1:.4f} {y1:.4f} {x2:.4f} {y2:.4f} ;" for x1, y1, x2, y2 in rects)
+for layer, rects in sorted(kept.items()):
+    lines.append(f"    LAYER {layer} ;")
+    lines.extend(f"     RECT  {x1:.4f} {y1:.4f} {x2:.4f} {y2:.4f} ;" for x1, y1, x2, y2 in sorted(rects))
 with open(args.out, "w") as out:
     out.write(text[:start] + "\n".join(lines) + "\n" + text[end:])
-print("trim_abstract: " + args.out + ", " + ", ".join(f"{edge} {value:.3f} um" for edge, value in sorted(depth.items())))
+print("trim_abstract: " + args.out + ", " + ", ".join(f"{edge} {value:.3f} um" for edge, value in sorted(depth.items()))
+      + (f"; {sum(len(r) for layers in pin_rects.values() for r in layers.values())} pin shapes on {len(pin_rects)} pins,"
+         f" {sum(len(r) for r in kept.values())} obstructions from {args.shapes}" if args.shapes else ""))
