@@ -4,8 +4,8 @@ and of revision B's, as sign-off's gatesim step ran them, must print the same
 port digests (tb/rsm_tb.sv: every output in every cycle), the same cycle count
 and, in the stalls run, the same delay of a record alone.
 
-usage: check_revb_latency.py BASE_GATESIM_DIR REVB_GATESIM_DIR
-Each directory holds run.*.log files. A missing directory, log or digest line,
+usage: check_revb_latency.py BASE_GATESIM_DIR REVB_GATESIM_DIR [PATTERN]
+Each directory holds the runs' logs, run.*.log unless PATTERN names others. A missing directory, log or digest line,
 or a log that did not pass, fails the check."""
 import pathlib
 import re
@@ -35,10 +35,11 @@ def figures(path):
     return found
 
 
-if len(sys.argv) != 3:
+if len(sys.argv) not in (3, 4):
     raise SystemExit(__doc__)
-base_dir, revb_dir = (pathlib.Path(arg) for arg in sys.argv[1:])
-base_logs = sorted(path for path in base_dir.glob("run.*.log"))
+base_dir, revb_dir = (pathlib.Path(arg) for arg in sys.argv[1:3])
+pattern = sys.argv[3] if len(sys.argv) == 4 else "run.*.log"
+base_logs = sorted(path for path in base_dir.glob(pattern))
 if not base_logs:
     raise SystemExit(f"check_revb_latency: FAIL, no run log in {base_dir}")
 failed = 0
