@@ -48,8 +48,13 @@ if {$clock_tree} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
+  # the timer sees the extracted wires only once the SPEF is read (checks
+  # before this fix timed the routed database without wire delay)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/check_revb_ports.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -105,8 +105,6 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # repair
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 50
-report_corners "after repair, not extracted"
 
 # Drivers of the pins still over their slew limit at any corner are swapped to
 # a stronger cell of the same function and flavor (the weakest with twice the
@@ -116,7 +114,8 @@ report_corners "after repair, not extracted"
 # 140 to 250 um across a partition on M7 driven by BUFx2 repeaters or port
 # buffers, or on scan flops (SDFHx1) in the band's crowded west end, whose
 # stronger twins the flow otherwise leaves out. Wires stay as they are, so the
-# extracted parasitics still hold for the check after each step.
+# extracted parasitics still hold for the check after each step. A stronger
+# driver is also faster, so hold is repaired after it.
 proc stronger_master {master} {
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast flavor]} {
     return ""
@@ -194,7 +193,9 @@ for {set step 0} {$step < 3} {incr step} {
   incr upsized $changed
 }
 utl::info FLW 977 "$upsized drivers of pins over the slew limit made stronger"
-report_corners "after driver sizing, not extracted"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 50
+report_corners "after repair, not extracted"
 
 # new and changed cells
 set touched {}

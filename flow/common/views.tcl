@@ -16,8 +16,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # parasitics extracted from the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-
+# The extraction reaches the timer only through a SPEF: views written after
+# extract_parasitics alone had no wire delay (the reporter's registers were
+# clocked at 167 ps against 302 ps with the SPEF read).
 file mkdir $::env(VIEW_DIR)
+write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+read_spef $::env(VIEW_DIR)/${design}_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }

@@ -34,5 +34,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/${design}_$corner.spef
+# the timer sees the extracted wires only once the SPEF is read
+read_spef $out/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

@@ -22,8 +22,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # the timer sees the extracted wires only once the SPEF is read
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/clock_balance_report.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
