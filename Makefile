@@ -106,10 +106,10 @@ ECO_CLOCK_TRIM =
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	ECO_CLOCK_BEFORE=$(CURDIR)/$(call results,$*)/eco_clock_before.txt \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_1_eco_repair
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-6_1_fill
-	$(if $(ECO_CLOCK_TRIM),ECO_CLOCK_BEFORE=$(CURDIR)/$(call results,$*)/eco_clock_before.txt \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(ECO_CLOCK_TRIM) RUN_LOG_NAME_STEM=6_1_clock_trim)
-	$(call orfs,$*) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route
+	$(if $(ECO_CLOCK_TRIM),ECO_CLOCK_BEFORE=$(CURDIR)/$(call results,$*)/eco_clock_before.txt ECO_CLOCK_TRIM_ODB=5_route.odb \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(ECO_CLOCK_TRIM) RUN_LOG_NAME_STEM=5_4_clock_trim)
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Slew ECO by threshold voltage on a final database (flow/common/eco_vt.tcl),
 # then its GDS again; a database with no pin over its slew limit stays as it is

@@ -30,6 +30,9 @@ The project's own checks cover the targets that sign-off does not measure: the S
    * - flat timing
      - ``check-flat-timing-slow``, ``check-flat-timing-fast``
      - no negative setup or hold slack, at most 10 drivers with loads left without parasitics
+   * - revision B latency
+     - ``check-revb-latency``
+     - every gate-level run of sign-off's gatesim step gives the same port digests, cycle count and record delay on the base's and revision B's final netlists
 
 CHECKED names the database of the first six (``CHECKED=6_final`` for the final one), and CLOCKED that of the clock report, which reads the flow's ``6_final.spef`` once it is final and otherwise estimates the wires from the placement. The runs so far:
 
@@ -384,6 +387,12 @@ Each check was run once on a bad input and once where it could not run:
    * - flat timing
      - no top ``6_final.odb``
      - fail
+   * - revision B latency
+     - ``tests/cases/revb_latency``: two hand-written run logs whose core port digests differ in one bit
+     - 1 of 1 runs differ, fail
+   * - revision B latency
+     - sign-off's gatesim logs of the fourth top run, written before the bench printed digests
+     - no digest line, fail
 
 On the final databases of all three levels
 ------------------------------------------

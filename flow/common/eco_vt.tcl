@@ -1,5 +1,6 @@
 # Slew ECO on a final database: the driver of every pin over its slew limit at
-# any of sign-off's three corners is swapped to its SLVT twin. (Checked at the
+# any of sign-off's three corners is swapped to its SLVT twin (to its LVT twin
+# where the level loads no SLVT and the driver is RVT). (Checked at the
 # slow corner alone, it left the tile's fourth run 11.7 ps over at FF.) The twin has the same footprint
 # and pins, so no wire moves, and only the DEF, the netlist and the GDS are
 # written again.
@@ -75,15 +76,23 @@ foreach name $pins {
     utl::warn FLW 961 "$name: no cell drives its net"
     continue
   }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  # by the timer's own instance, since a name with brackets read back by
+  # findInst gave no instance
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
-    utl::warn FLW 962 "$name: driver [$inst getName] ($master) has no faster twin"
-    continue
+  # the fastest twin that the level loads: SLVT, or LVT for an RVT driver
+  # where the level has no SLVT (the top)
+  set twin_master NULL
+  foreach flavor {SL L} {
+    if {[regsub {_ASAP7_75t_(L|R)$} $master "_ASAP7_75t_$flavor" twin] && $twin ne $master} {
+      set twin_master [[ord::get_db] findMaster $twin]
+      if {$twin_master ne "NULL"} {
+        break
+      }
+    }
   }
-  set twin_master [[ord::get_db] findMaster $twin]
   if {$twin_master eq "NULL"} {
-    utl::warn FLW 962 "$name: no master $twin"
+    utl::warn FLW 962 "$name: driver [$inst getName] ($master) has no faster twin in the loaded libraries"
     continue
   }
   $inst swapMaster $twin_master
@@ -101,7 +110,16 @@ utl::info FLW 965 "$swapped drivers swapped, $left pins over their slew limit af
 # the same products as the flow's final stage
 source $::env(SCRIPTS_DIR)/util.tcl
 write_db $::env(DESIGN_ODB)
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
+# routing obstructions out of the DEF, as the flow's final stage does, but
+# for those that the database reserves for itself (the top's L die has one,
+# which the flow's own procedure stops on with ODB-1111)
+set deleted 0
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} {
+    odb::dbObstruction_destroy $obstruction
+    incr deleted
+  }
+}
+utl::info FLW 967 "$deleted routing obstructions deleted for the DEF"
 write_def [file rootname $::env(DESIGN_ODB)].def
 write_verilog [file rootname $::env(DESIGN_ODB)].v -remove_cells [find_physical_only_masters]

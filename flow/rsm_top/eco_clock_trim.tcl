@@ -16,7 +16,9 @@
 # routed base, which eco_repair.tcl wrote before the reroute (ECO_CLOCK_BEFORE),
 # averaged over the slow and the fast corner. The branches are brought to
 # their median shift, one buffer at a time, while each swap brings the branch
-# closer. Reads and writes 6_1_fill.odb.
+# closer. Reads and writes the routed database that ECO_CLOCK_TRIM_ODB names
+# in the results folder (5_route.odb, so that the fill, the final report and
+# revision B, which starts from this database, all carry the trim).
 set corners {slow fast typical}
 define_corners {*}$corners
 foreach corner $corners {
@@ -28,7 +30,8 @@ set before_file $::env(ECO_CLOCK_BEFORE)
 if {![file exists $before_file]} {
   utl::error FLW 943 "no clock arrivals of the routed base ($before_file)"
 }
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set trim_odb $::env(RESULTS_DIR)/$::env(ECO_CLOCK_TRIM_ODB)
+read_db $trim_odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] plan.tcl]
 set ::clock_tree_built 1
@@ -189,4 +192,28 @@ utl::info FLW 935 "$swaps chain buffers swapped"
 report_shifts "after the trim"
 report_slacks "after the trim"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The extraction drops the router's patches from the database that it reads
+# (sign-off then found thousands of corner spacing markers on a database
+# written after it), so the swaps are made on a copy of the routed database
+# read afresh, and only that copy is written.
+if {$swaps > 0} {
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $trim_odb
+  set fresh_block [[$fresh getChip] getBlock]
+  foreach inst [$block getInsts] {
+    if {[string match "clkdelay_*" [$inst getName]]} {
+      set copy [$fresh_block findInst [$inst getName]]
+      set master [$fresh findMaster [[$inst getMaster] getName]]
+      if {$copy eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 936 "[$inst getName] or its master is missing from the fresh copy of $trim_odb"
+      }
+      if {[[$copy getMaster] getName] ne [$master getName]} {
+        $copy swapMaster $master
+      }
+    }
+  }
+  odb::write_db $fresh $trim_odb
+  utl::info FLW 937 "$trim_odb written with the swaps"
+} else {
+  utl::info FLW 937 "$trim_odb left as it is"
+}
