@@ -119,7 +119,7 @@ First review
      - minor
      - The channel beside the reporter ends at the reporter's north edge (y 206.63 um as built), where the notch band starts. The top's flow derives both strips from one set of positions.
      - floorplan check (``scripts/check_floorplan.tcl``) on the placed top
-     - The top's floorplan was built with both strips taken from one set of positions, and the top was placed and routed to GDS (*Top, second routing run*). The channel check passed on the placed and the final rectangular top, with the widest plain channel at 12.000 and 11.964 um. On the L of the fourth run it fails: the channel between tile 1 and the reporter is 12.036 um, since tile 3 stands 84 nm east of tile 2 and the reporter stands flush with the east edge (*Project checks*). The floorplan check holds only the partitions and has not been run on the top, so no run compares the two strips directly.
+     - The top's floorplan was built with both strips taken from one set of positions, and the top was placed and routed to GDS (*Top, second routing run*). The channel check passed on the placed and the final rectangular top, with the widest plain channel at 12.000 and 11.964 um. On the L of the fourth run it failed: the channel between tile 1 and the reporter was 12.036 um, since tile 3 stands 84 nm east of tile 2 and the reporter stood flush with the east edge. The reporter now stands at most 12 um from tile 1, and on the fifth run's repaired database every plain channel is at most 12 um (11.988 um beside the reporter, *Top, fifth routing run and its repair ECO*). The floorplan check holds only the partitions and has not been run on the top, so no run compares the two strips directly.
    * - R18
      - At FF, a flop, the select and the address wire reach the bank pins about 46 ps after the clock against 60 ps of hold time and uncertainty. Repair on the shared address net would slow the loop by 70 to 140 ps at SS.
      - minor
