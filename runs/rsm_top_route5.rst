@@ -10,7 +10,7 @@ The picture is the merged GDS of the repaired variant (``make rsm_top-picture VA
 Fixes
 -----
 
-- The partitions' own shapes in their opened pin strips are written back into the top's copies of their abstracts (``flow/rsm_top/strip_shapes.py`` reads them from each partition's routed database, ``trim_abstract.py --shapes`` writes them): the wires of each pin's net on M4 to M6 as shapes of that pin, every other wire, strap end and via as an obstruction. The tile's south strip holds 1,740 such pin shapes on 224 pins and 547 vias; the reporter's strips 2,395 pin shapes on 335 pins and 774 obstructions, among them M6 supply straps and two other nets' wires.
+- The partitions' own shapes in their opened pin strips are written back into the top's copies of their abstracts (``flow/rsm_top/strip_shapes.py`` reads them from each partition's routed database, ``trim_abstract.py --shapes`` writes them): the wires of each pin's net on M4 to M6 as shapes of that pin, every other wire, strap end and via as an obstruction. The tile's south strip holds 1,740 such pin shapes on 224 pins and 547 vias; the reporter's strips 2,395 pin shapes on 335 pins and 796 obstructions, among them M6 supply straps and two other nets' wires.
 - One window over both south pin groups, 4 um past each end, in place of one window each.
 - M7 is blocked 1 um inside tile 1's east edge over its whole height, and every routing layer in the 84 nm between tile 1's east edge and the notch's edge.
 - The reporter stands no more than 12 um from tile 1's east edge (x 200.016 um, 84 nm short of the die's edge), and the rows beside it end at its east edge.

@@ -11,7 +11,8 @@ HANDOFF_THREADS = 2
 # final databases, with 6_final.odb and 6_final.gds in each
 HANDOFF_FINAL_rsm_tile = $(BUILD)/rsm_tile/results/asap7/rsm_tile/base
 HANDOFF_FINAL_rsm_reporter = $(BUILD)/rsm_reporter/results/asap7/rsm_reporter/base
-HANDOFF_FINAL_rsm_top = $(BUILD)/rsm_top/results/asap7/rsm_top/base
+# the top's signed-off database is its repair ECO's variant
+HANDOFF_FINAL_rsm_top = $(BUILD)/rsm_top/results/asap7/rsm_top/repaired
 HANDOFF_SDC_rsm_tile = constraints/rsm_tile.sdc
 HANDOFF_SDC_rsm_reporter = constraints/rsm_reporter.sdc
 HANDOFF_SDC_rsm_top = constraints/rsm_top.sdc

@@ -28,6 +28,9 @@ parser.add_argument("out")
 parser.add_argument("--layers", nargs="+", default=["M4", "M5", "M6"])
 parser.add_argument("--cuts", nargs="+", default=["V4", "V5"])
 parser.add_argument("--shapes")
+parser.add_argument("--pin-shapes", choices=["net", "own"], default="net",
+                    help="net: a pin's net's wires in the strip become pin shapes; "
+                         "own: only the pin's own rectangles stay pin shapes, and its net's other wires become obstructions")
 args = parser.parse_args()
 
 text = open(args.lef).read()
@@ -70,6 +73,19 @@ def clip(rect, box):
     return piece if piece[2] > piece[0] and piece[3] > piece[1] else None
 
 
+# each signal pin's own rectangles, by layer
+own_pins = {}
+for name, body in re.findall(r"PIN (\S+)\n(.*?)END \1\n", text, re.S):
+    for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^;]*;\n)+)", body):
+        for corners in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", rects):
+            own_pins.setdefault(name, {}).setdefault(layer, []).append(tuple(float(value) for value in corners))
+
+
+def inside_own_pin(pin, layer, piece):
+    return any(x1 <= piece[0] and y1 <= piece[1] and piece[2] <= x2 and piece[3] <= y2
+               for x1, y1, x2, y2 in own_pins.get(pin, {}).get(layer, ()))
+
+
 # the partition's shapes in the opened strips
 pin_rects = {}
 kept = {}
@@ -88,8 +104,10 @@ if args.shapes:
             piece = clip(rect, box)
             if piece is None:
                 continue
-            if pin != "-" and layer in args.layers:
+            if pin != "-" and layer in args.layers and args.pin_shapes == "net":
                 pin_rects.setdefault(pin, {}).setdefault(layer, set()).add(piece)
+            elif pin != "-" and layer in args.layers and inside_own_pin(pin, layer, piece):
+                continue
             else:
                 kept.setdefault(layer, set()).add(piece)
     if listed == 0:
@@ -105,6 +123,7 @@ if args.shapes:
             for layer, rects in sorted(layers.items()))
         text = text[:port_end] + added + text[port_end:]
 
+kept_count = sum(len(rects) for rects in kept.values())
 start = text.index("  OBS")
 end = text.index("  END", start)
 lines = ["  OBS"]
@@ -125,4 +144,4 @@ with open(args.out, "w") as out:
     out.write(text[:start] + "\n".join(lines) + "\n" + text[end:])
 print("trim_abstract: " + args.out + ", " + ", ".join(f"{edge} {value:.3f} um" for edge, value in sorted(depth.items()))
       + (f"; {sum(len(r) for layers in pin_rects.values() for r in layers.values())} pin shapes on {len(pin_rects)} pins,"
-         f" {sum(len(r) for r in kept.values())} obstructions from {args.shapes}" if args.shapes else ""))
+         f" {kept_count} obstructions from {args.shapes}" if args.shapes else ""))
