@@ -108,18 +108,5 @@ set left [llength [slew_violators]]
 utl::info FLW 965 "$swapped drivers swapped, $left pins over their slew limit after"
 
 # the same products as the flow's final stage
-source $::env(SCRIPTS_DIR)/util.tcl
-write_db $::env(DESIGN_ODB)
-# routing obstructions out of the DEF, as the flow's final stage does, but
-# for those that the database reserves for itself (the top's L die has one,
-# which the flow's own procedure stops on with ODB-1111)
-set deleted 0
-foreach obstruction [$block getObstructions] {
-  if {![$obstruction isSystemReserved]} {
-    odb::dbObstruction_destroy $obstruction
-    incr deleted
-  }
-}
-utl::info FLW 967 "$deleted routing obstructions deleted for the DEF"
-write_def [file rootname $::env(DESIGN_ODB)].def
-write_verilog [file rootname $::env(DESIGN_ODB)].v -remove_cells [find_physical_only_masters]
+source [file join [file dirname [info script]] eco_write.tcl]
+eco_write_final $block $::env(DESIGN_ODB)

@@ -118,6 +118,18 @@ revb-top:
 	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_eco_revb
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) revb-spares-top
+
+# the connected spares on report port paths that still miss, at LVT
+# (flow/rsm_top/eco_revb_spares.tcl), then the GDS again if anything changed
+.PHONY: revb-spares-top
+revb-spares-top: VARIANT = $(REVB)
+revb-spares-top:
+	ECO_SPARES_LIB_FILES="$$($(call orfs,rsm_top) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	DESIGN_ODB=$(CURDIR)/$(RSM_TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(RSM_TOP_RESULTS)/6_final.spef \
+	DESIGN_SDC=$(RSM_REVB_SDC) \
+	$(call orfs,rsm_top) run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_spares.tcl RUN_LOG_NAME_STEM=6_2_eco_revb_spares
+	test $(RSM_TOP_RESULTS)/6_final.gds -nt $(RSM_TOP_RESULTS)/6_final.odb || $(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-gds
 
 # revision B's rec_ and rpt_ port paths at 685 ps on its final database
 # Revision B adds no cycle: the gate-level runs of sign-off's gatesim step on
