@@ -302,15 +302,15 @@ Checks on the placed design
      - 9.9% and 4.8%, from the placement reports
      - *Tile, second placement*, *Reporter, fourth placement*
 
-The floorplan check was seen to fail on a copy of the reporter's database with one queue turned from R0 to MY, and on the reporter's third placement, whose pins ran past its outline. The revision B port check passed at 560 ps on the top's first placement, which shows that it reads the database and the budget. The floorplan check has not been run on the top, and the SLVT share of the top has not been reported.
+The floorplan check was seen to fail on a copy of the reporter's database with one queue turned from R0 to MY, and on the reporter's third placement, whose pins ran past its outline. The revision B port check passed at 560 ps on the top's first placement, which shows that it reads the database and the budget. The floorplan check has not been run on the top. The SLVT share of the top was first reported on its fifth routing run (0.0% of 11,176 cells, *Project checks*).
 
 Not run yet
 -----------
 
-- Gate-level simulation (signoff gatesim) on the synthesized and final netlists from random starts and from all ones, which also covers a lane clock gate closed through reset.
-- Scan shift simulation of a pattern through each of the twelve chains.
-- A four-state simulation script that shows no control output unknown after reset. It has not been written.
-- Flat timing across the levels on routed netlists and parasitics. The script has not been written.
-- Clock tree, routing, hold repair, IR, power, DRC and LVS at every level, and so the full sign-off run of every level.
-- FF hold and the state loop's SS slack before and after hold repair, to be recorded in a run record.
-- Revision B's own sign-off configuration and run.
+The list below was first written before any layout existed; what has run since is in the run records and in *Project checks* (runs/checks.rst). Gate-level simulation runs in every level's sign-off (gatesim, synthesized and final netlists, from random starts and from all ones), the scan shift simulation runs through all twelve chains of the top and of revision B, the four-state simulation and flat timing have been written and run, and clock tree, routing, hold repair, drop, power, DRC and LVS have run at every level. Revision B has its own sign-off configuration and run (runs/rsm_top_revb3.rst), and its latency is compared with the base's through the bench's port digests on both final netlists (``make check-revb-latency``).
+
+Still not run:
+
+- ``make signoff`` whole from a clean checkout.
+- FF hold and the state loop's SS slack before and after hold repair on a routed, extracted tile database (finding R18 was measured on the tile's clock tree with placement parasitics).
+- The bench's ``+test=numbers`` run on a netlist: it is not among sign-off's runs and is started by hand.

@@ -410,5 +410,45 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 20
      - --
      - `rsm_top_revb2.rst <rsm_top_revb2.rst>`_
+   * - top route 5
+     - ``rsm_top``
+     - detailed routing (variant ``r5``, then ``base``): partitions' strip wires in the abstracts, one south window, reporter 12 um from tile 1
+     - -184.0
+     - --
+     - -29.1
+     - 4,692 (wire)
+     - 52
+     - --
+     - `rsm_top_route5.rst <rsm_top_route5.rst>`_
+   * - top route 5, repaired
+     - ``rsm_top``
+     - repair ECO, clock trim and slew ECO to GDS (variant ``repaired``), SIGNOFF OPEN with routing, drc, lvs and electrical open
+     - 0 (+92.9)
+     - 0
+     - +9.1
+     - --
+     - 57
+     - --
+     - `rsm_top_route5.rst <rsm_top_route5.rst>`_
+   * - top route 6x
+     - ``rsm_top``
+     - global routing stopped in pin access (variant ``r6x``, abstracts with each pin's own rectangle only)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `rsm_top_route5.rst <rsm_top_route5.rst>`_
+   * - top revision B 3
+     - ``rsm_top``
+     - revision B ECO on the fifth repaired base to GDS (variant ``revb``), REVB_ROW
+     - 0
+     - 0
+     - --
+     - --
+     - 61
+     - --
+     - `rsm_top_revb3.rst <rsm_top_revb3.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

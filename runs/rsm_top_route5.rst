@@ -90,7 +90,60 @@ Slew ECO by threshold voltage
 Sign-off
 --------
 
-See the section below, added from the sign-off run.
+``signoff run signoff/rsm_top.toml -D variant=repaired -j 6 --record`` (commit ae6aba9, 64 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 31 pins over; worst load_slew2159/A 0.4316 ns (at most 0.32), wire2160/Y 0.4316 ns
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  routing      4 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 4 shorts: VDD to axil_rdata[7] to rpt_data[55] to rpt_data[63], VSS to rpt_data[58], u_register_master/_0803_ to u_register_master/_0819_, list_data[124] to list_data[143]
+   OPEN  drc          3 of 5 items passed
+           fail rule/M4.S.1: 4 of 'Min. vertical spacing between M4 : 24nm' at (200.06, 201.73) ...
+           fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (200.34, 181.84) in rsm_top, (200.05, 181.86) in rsm_top
+   SIGNOFF OPEN rsm_top (not signed off): 25 passed; open: routing, drc, lvs, electrical
+
+The open items are listed in ``signoff/pending``; nothing fails outside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run, repaired
+     - this run, repaired
+   * - verdict
+     - SIGNOFF FAIL, 23 passed
+     - SIGNOFF OPEN, 25 passed
+   * - setup, SS, TT, FF (func)
+     - -17.1 ps at SS
+     - +92.9, +267.0, +347.8 ps
+   * - hold, SS, TT, FF
+     - -30.6, --, -25.8 ps
+     - +15.9, +12.6, +9.1 ps
+   * - port skew at SS
+     - 78.4 ps against 62.5 ps
+     - met
+   * - slew over 0.32 ns at SS
+     - 51 pins, up to 0.401 ns
+     - 31 pins, up to 0.432 ns
+   * - router markers, shorts in the merged layout
+     - 34, 21
+     - 57, 4
+   * - DRC rules that stock blocks never break
+     - six rules, 124 markers
+     - two rules, 6 markers, at the reporter's west pins
+   * - static drop
+     - 1.32% VDD, 1.25% VSS
+     - 1.32% VDD, 1.25% VSS
+   * - power on the workload, as sign-off counts it
+     - --
+     - 188.5 mW (3.8 mW of the top's own cells, each partition with the power of its own run)
+
+The router's markers went up from 34 to 57 while the shorts in the merged layout went from 21 to 4 and the DRC markers from 124 in six rules to 6 in two: the router now sees the partitions' wires in their pin strips and reports what it cannot resolve there, where before it drew across them unseen.
 
 Project checks
 --------------
@@ -113,4 +166,15 @@ On the repaired database (``TOP_VARIANT=repaired``, ``VARIANT=repaired``), befor
    * - clock report (flat, SS)
      - the top's registers 560.2 to 664.4 ps (104.2 ps spread, 161.0 ps in the fourth run), tiles' means 609.4 to 669.7 ps, the reporter's 636.9 ps
 
-Next: the router's markers at the reporter's west pins. The top's wires now keep their distance from the reporter's own wires, but 43 markers stand where they reach a pin between two of the reporter's jogs. The next attempt keeps each pin's own rectangle as the only pin shape, so that the top reaches the pin from the channel on M4, and writes the pin's other wires as obstructions too.
+An attempt at the reporter's west pins
+--------------------------------------
+
+The copy of the abstracts was made again with ``--pin-shapes own``, in which each pin keeps only its own rectangle and every other wire of its net in the strip becomes an obstruction, and the top was run again as variant ``r6x`` on four threads. Global routing stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_reporter/t0_data[43] (rsm_reporter).
+
+The reporter's own wire of that net leaves the pin by a via to M5 0.29 um from the edge and runs north on M5 for 2.4 um inside the strip, so the obstructions of its own net close the pin from above, and the router found no planar access from the channel either. The mode stays in the script, not in the flow.
+
+Next: the router's markers at the reporter's west pins. The top's wires now keep their distance from the reporter's own wires, but 43 markers stand where they reach a pin between two of the reporter's jogs. The cause lies in the reporter: its router jogs the pins' nets on M5 and M6 within 0.5 um of its west edge, next to the neighbouring pins. A routing keep-out along the reporter's pin edges in its own flow, leaving only the pins, would leave the strip to the top.

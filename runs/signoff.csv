@@ -47,19 +47,19 @@ rsm_top,bench_scan_mbps_input_under_report_limit,3195
 rsm_top,bench_scan_mbps_over_report_limit,2557
 rsm_top,bench_scan_mbps_report_bound,1030
 rsm_top,bench_scan_mbps_under_report_limit,3200
-rsm_top,cell_area_um2,1463.29
+rsm_top,cell_area_um2,1504
 rsm_top,core_area_um2,174284
 rsm_top,die_area_um2,174289
 rsm_top,excepted_endpoints,388
 rsm_top,exceptions,10
-rsm_top,hold_slack_ns,-0.03061
+rsm_top,hold_slack_ns,0.00909
 rsm_top,max_delays_ns,1.25
 rsm_top,period_ns,1.25
-rsm_top,power_mw,188.403
-rsm_top,setup_slack_ns,-0.017125
+rsm_top,power_mw,188.475
+rsm_top,setup_slack_ns,0.092887
 rsm_top,synth_cells,6976
 rsm_top,timed_endpoints,8568
-rsm_top,wire_length_um,238966
+rsm_top,wire_length_um,242456
 rsm_top_revb,bench_cycles,44919
 rsm_top_revb,bench_scan_mbps,3200
 rsm_top_revb,bench_scan_mbps_input_mix,3203

@@ -28,15 +28,9 @@ proc report_hold {stage} {
   }
 }
 
-# One extraction serves every corner, and each corner reads it on its own,
-# as sign-off reads its parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_hold.spef
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+# extracted parasitics
+source [file join [file dirname [info script]] extracted_wires.tcl]
+read_extracted_wires $::env(OBJECTS_DIR)/eco_hold.spef $corners
 report_hold "before the ECO"
 
 # hold repair on the extracted wires

@@ -49,14 +49,8 @@ proc report_corners {stage} {
 }
 
 # extracted parasitics
-# One extraction serves every corner, and each corner reads it on its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_repair.spef
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source [file join [file dirname [info script]] extracted_wires.tcl]
+read_extracted_wires $::env(OBJECTS_DIR)/eco_repair.spef $corners
 report_corners "before the ECO"
 
 # Clock arrivals on the routed base's wires, which the repair times against:
@@ -156,14 +150,8 @@ proc stronger_master {master} {
 proc slew_drivers {} {
   set drivers {}
   foreach corner $::corners {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner $corner
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {![string match "*(VIOLATED)*" $line]} {
-        continue
-      }
-      set pin [get_pins -quiet [lindex $line 0]]
+    foreach name [slew_violator_pins $corner] {
+      set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         continue
       }

@@ -35,24 +35,13 @@ foreach corner $corners {
 set_propagated_clock [all_clocks]
 
 # pins over their limit at any corner, each once
+source [file join [file dirname [info script]] extracted_wires.tcl]
 proc slew_violators {} {
   set pins {}
   foreach corner $::corners {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner $corner
-    set text [sta::redirect_string_end]
-    set count 0
-    foreach line [split $text "\n"] {
-      if {[string match "*(VIOLATED)*" $line]} {
-        lappend pins [lindex $line 0]
-        incr count
-      }
-    }
-    if {[regexp -nocase {max slew} $text] == 0 && $count > 0} {
-      puts "eco_vt: FAIL, violators at $corner without the report's heading"
-      exit 1
-    }
-    utl::info FLW 966 "$count pins over their slew limit at the $corner corner"
+    set found [slew_violator_pins $corner]
+    utl::info FLW 966 "[llength $found] pins over their slew limit at the $corner corner"
+    lappend pins {*}$found
   }
   return [lsort -unique $pins]
 }

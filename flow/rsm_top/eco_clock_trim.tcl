@@ -38,13 +38,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_clock_trim.spef
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source [file join [file dirname [info script]] .. common extracted_wires.tcl]
+read_extracted_wires $::env(OBJECTS_DIR)/eco_clock_trim.spef $corners
 
 # the routed base's arrivals: pin, latest (slow) and earliest (fast) rise
 set before {}
