@@ -323,7 +323,7 @@ The floorplan step of the top (its ``plan.tcl``) already stops when the channel 
 Sign-off run
 ------------
 
-``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS (``rsm_tile-final``, ``rsm_reporter-final``), writes their views, builds the top through its ``final-top`` target, runs ``signoff run signoff/LEVEL.toml`` for each level with its own folder under ``build/signoff/``, and then every check above on the final databases: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, and the revision B port check on the top's final database. A step whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time ends the run. It has been run once with stand-ins for ``make`` and ``signoff`` to check the order and the summary, and not for real, which takes hours.
+``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS (``rsm_tile-final``, ``rsm_reporter-final``), writes their views, builds the top through its ``final-top`` target, runs ``signoff run signoff/LEVEL.toml`` for each level with its own folder under ``build/signoff/``, and then every check above on the final databases: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, and the revision B port check on the top's final database, and, once revision B is built and signed off, its port check, scan chains, flat timing and latency check (``check-revb-latency``, which reads both revisions' gatesim logs). A step whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time ends the run. It has been run once with stand-ins for ``make`` and ``signoff`` to check the order and the summary, and not for real, which takes hours.
 
 Failures
 --------
@@ -509,3 +509,44 @@ The top's checks read its variant ``repaired`` (``VARIANT=repaired``, ``TOP_VARI
      - at 685 ps: ``rec_`` inputs +247.0 ps, outputs +281.8 ps, ``rpt_`` inputs +306.4 ps, outputs +280.1 ps, pass
 
 The first shift-mode run of flat timing read -4,712.9 ps from ``scan_en`` into ``axil_wready`` and then -1,530.7 ps from ``cfg_rst_n``. The script frees ``scan_en`` at the port in the shift mode, so that the clock gates pass clock edges, and holds the scan flops' enables instead, which left both ports timed as data through the gates and through the reset synchronizers' shift bypass. Sign-off's shift mode holds ``scan_en`` at 1, where both are constant, so the script now gives the three ports false paths in that mode. Not run on these databases: the four-state simulation (its RTL has not changed) and the reporter's SLVT share, utilization and clock report, whose database has not changed since *Reporter, fourth routing run*.
+
+On the top's fifth run after its repair ECO, and revision B on it
+------------------------------------------------------------------
+
+The partitions are those of the section above. The top's checks read its variant ``repaired`` and those marked revision B its variant ``revb`` (runs/rsm_top_route5.rst, runs/rsm_top_revb3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+   * - channels
+     - top
+     - tile 1 to the reporter 11.988 um, tile 1 to tile 0 12.000 um, tile 3 to the reporter 11.964 um, pass
+   * - SLVT share
+     - top
+     - 0.0% of 11,176 cells, pass
+   * - scan shift simulation
+     - top, revision B
+     - 31,768 scan flops through every chain, pass
+   * - clock report (``CLOCKED=6_final``)
+     - top
+     - registers 560.2 to 664.4 ps (104.2 ps), its five partition clock pins 348.9 to 409.0 ps
+   * - flat timing, func mode
+     - all three levels
+     - slow corner: setup +29.5 ps, hold +15.9 ps; fast corner: setup +352.4 ps, hold +9.1 ps, pass
+   * - flat timing, shift mode
+     - all three levels
+     - fast corner: setup +1,023.4 ps, hold +9.1 ps, pass
+   * - flat timing, func and shift mode, revision B
+     - all three levels
+     - slow corner: setup +29.5 ps, hold +10.4 ps; fast corner: setup +353.3 ps, hold +5.0 ps; shift mode +1,021.1 and +5.0 ps, pass
+   * - revision B port check (``make check-revb-final-top``)
+     - top, revision B
+     - at 685 ps, with the extracted wires: ``rec_`` inputs +176.5 ps, outputs +2.7 ps, ``rpt_`` inputs +59.7 ps, outputs +8.6 ps, pass
+   * - revision B latency (``make check-revb-latency``)
+     - top, both revisions
+     - 48 of 48 gate-level runs with the same port digests, cycle counts and record delays, pass
+
+The revision B port check of the section above timed the routed database without its wires (the script called ``extract_parasitics`` without reading a SPEF), and so did the clock balance report of a routed top; both read the SPEF now. Not run on these databases: the four-state simulation (its RTL has not changed) and the partitions' checks, whose databases have not changed.

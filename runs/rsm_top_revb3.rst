@@ -53,7 +53,7 @@ Project checks
    * - flat timing, func mode
      - SS setup +29.5 ps, hold +10.4 ps; FF setup +353.3 ps, hold +5.0 ps, pass
    * - flat timing, shift mode, FF
-     - REVB_SHIFT
+     - setup +1,021.1 ps, hold +5.0 ps, pass
 
 The fourth run's revision B port check (+247.0 to +306.4 ps) was made without wire delay (*Top, fifth routing run and its repair ECO*); with the SPEF read, ``rec_tready`` keeps 2.7 ps.
 

@@ -148,7 +148,7 @@ The router's markers went up from 34 to 57 while the shorts in the merged layout
 Project checks
 --------------
 
-On the repaired database (``TOP_VARIANT=repaired``, ``VARIANT=repaired``), before the slew ECO by threshold voltage:
+On the repaired database (``TOP_VARIANT=repaired``, ``VARIANT=repaired``), before and again after the slew ECO by threshold voltage, with the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,12 @@ On the repaired database (``TOP_VARIANT=repaired``, ``VARIANT=repaired``), befor
      - tile 1 to the reporter 11.988 um, pass (12.036 um in the fourth run)
    * - clock report (flat, SS)
      - the top's registers 560.2 to 664.4 ps (104.2 ps spread, 161.0 ps in the fourth run), tiles' means 609.4 to 669.7 ps, the reporter's 636.9 ps
+   * - scan shift simulation
+     - 31,768 scan flops through all twelve chains, pass
+   * - SLVT share
+     - 0.0% of 11,176 cells (the top loads LVT and RVT only), pass
+
+A second round of flat timing on the repaired database first read the same figures as revision B's to the picosecond. The script writes a level's netlist and SPEF when the flow's are older than its database (the slew ECO had rewritten the database), and it named them by level and stage only, so the repaired top's run read the files that revision B's run had written a minute earlier. They are now named by variant too, and the figures above come from the run after that fix.
 
 An attempt at the reporter's west pins
 --------------------------------------

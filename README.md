@@ -22,10 +22,10 @@ The tile's figures come from its fifth routing run (runs/rsm_tile_route5.rst, fl
 | power on the sustained workload | -- | 39.4 mW | 27.1 mW | 188.5 mW as sign-off counts it, each partition with its own run's power (3.8 mW of the top's own cells) | REVB_POWER |
 | utilization at placement (final beside it) | tile 52%, reporter 54%, within 1 point | 51.9% (54.9%) | 54.1% (57.8%) | -- | -- |
 | outline (die area goal) | 26,000, 10,500, 175,000 um2 | 188.03 x 137.70 um, 25,891 um2 | 176.04 x 58.86 um, 10,362 um2 | L of 376.17 x 463.33 um, 174,288 um2 bounding box | the same |
-| register clock after the tree, final SPEF | short and alike | 313.5 ps mean, 44.4 ps skew | 307.5 ps mean, 26.0 ps skew | TOP_CLOCK | REVB_CLOCK |
+| register clock after the tree, final SPEF | short and alike | 313.5 ps mean, 44.4 ps skew | 307.5 ps mean, 26.0 ps skew | the top's registers 560.2 to 664.4 ps (104.2 ps spread), tiles' means 609.4 to 669.7 ps, the reporter's 636.9 ps (flat, SS) | the top's registers 558.6 to 664.9 ps (106.3 ps spread, flat, SS) |
 | plain channels | at most 12 um | -- | -- | 11.988 um beside the reporter, the widest | the same |
 | scan shift through every chain | passes | 2 chains, 6,827 flops | 2 chains, 2,749 flops | 12 chains, 31,768 flops | 12 chains, 31,768 flops |
-| flat timing across the levels (project check) | no negative slack | -- | -- | FLAT_TOP | SS setup +29.5 ps, hold +10.4 ps; FF setup +353.3 ps, hold +5.0 ps |
+| flat timing across the levels (project check) | no negative slack | -- | -- | SS setup +29.5 ps, hold +15.9 ps; FF setup +352.4 ps, hold +9.1 ps; shift mode FF +1,023.4 and +9.1 ps | SS setup +29.5 ps, hold +10.4 ps; FF setup +353.3 ps, hold +5.0 ps; shift mode FF +1,021.1 and +5.0 ps |
 | no cycle added by revision B | the base's latency at every port | -- | -- | -- | 48 gate-level runs give the base's port digests, cycle counts and record delays |
 | cells added or moved by revision B | at most 3% of the top's own | -- | -- | -- | 0 added, 0 moved, 4 spares connected (one at LVT) |
 | scan rate | at least 3,200 MB/s | 3,200 MB/s | 3,200 MB/s | 3,200 MB/s | 3,200 MB/s |
