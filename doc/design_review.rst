@@ -65,7 +65,7 @@ First review
      - serious
      - The top is fed at points along the M9 straps under each 16 um pad, and its straps are densest over the reporter.
      - signoff ir of ``rsm_top`` with sources along the M9 straps
-     - Run on the routed top. The second routing run failed at 6.19% on VDD and 4.55% on VSS, worst at the reporter, and the drop was then analysed by path (*Top drop by layer, and a denser upper grid*). With the denser M7 and M8 straps and the reporter's memory clocks gated, the third routing run's drop is within the 2% share (*Top, third routing run*), and the fourth run's, with the reporter's M7 straps at 0.544 um every 2.5 um, reads 1.32% on VDD and 1.25% on VSS (*Top, fourth routing run and its repair ECO*).
+     - Run on the routed top. The second routing run failed at 6.19% on VDD and 4.55% on VSS, worst at the reporter, and the drop was then analysed by path (*Top drop by layer, and a denser upper grid*). With the denser M7 and M8 straps and the reporter's memory clocks gated, the third routing run's drop is within the 2% share (*Top, third routing run*), and the fourth run's, with the reporter's M7 straps at 0.544 um every 2.5 um, reads 1.32% on VDD and 1.25% on VSS (*Top, fourth routing run and its repair ECO*), as does the fifth's, where sign-off's ir check passes (*Top, fifth routing run and its repair ECO*).
    * - R9
      - A tile's M6 straps fed only where the top's M7 straps land, 94 um apart, drop about 2.1%. Neither level's analysis sees it, because each partition was fed at all of its M6 pins.
      - moderate

@@ -442,10 +442,10 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - `rsm_top_route5.rst <rsm_top_route5.rst>`_
    * - top revision B 3
      - ``rsm_top``
-     - revision B ECO on the fifth repaired base to GDS (variant ``revb``), REVB_ROW
+     - revision B ECO on the fifth repaired base to GDS (variant ``revb``), SIGNOFF OPEN with routing, drc, lvs and electrical open
+     - 0 (+11.0)
      - 0
-     - 0
-     - --
+     - +5.0
      - --
      - 61
      - --

@@ -34,7 +34,59 @@ The spares carry dont_touch, which the script lifts for the swap and sets again 
 Sign-off
 --------
 
-REVB_SIGNOFF
+``signoff run signoff/rsm_top_revb.toml -D variant=revb -j 5 --record`` (commit a72a951, 73 minutes beside other runs):
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 30 pins over; worst load_slew2159/A 0.4292 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  routing      4 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 6 shorts: VSS to axil_rdata[7], net2989 to u_register_master/_0915_, u_register_master/_0151_ to u_register_master/_0840_, list_data[36] to list_data[46], list_data[10] to list_data[8] and 1 more
+   OPEN  drc          3 of 7 items passed
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (200.02, 201.70) ...
+           fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (200.23, 180.66) ...
+           fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (200.34, 181.39) ...
+           fail rule/M6.S.1: 2 of 'Min. vertical spacing between M6 : 32nm' at (200.22, 181.36) ...
+   PASS  goals        2 of 2 items passed
+   SIGNOFF OPEN rsm_top_revb (not signed off): 26 passed; open: routing, drc, lvs, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision B on the fourth base
+     - revision B on the fifth base
+   * - verdict
+     - SIGNOFF FAIL, 24 passed
+     - SIGNOFF OPEN, 26 passed
+   * - setup, SS, TT, FF
+     - -15.6 ps at SS
+     - +11.0, +180.7, +272.9 ps
+   * - hold, SS, TT, FF
+     - -32.4 ps at SS, -27.3 ps at FF
+     - +10.4, +8.1, +5.0 ps
+   * - slew over 0.32 ns at SS
+     - 49 pins
+     - 30 pins, up to 0.429 ns
+   * - router markers, shorts in the merged layout
+     - 20, 15
+     - 61, 6
+   * - DRC rules that stock blocks never break
+     - seven rules
+     - four rules, 8 markers, all at the reporter's west pins
+   * - static drop
+     - --
+     - 1.32% VDD, 1.25% VSS
+   * - cells added or moved
+     - 0 added, 0 moved, one spare
+     - 0 added, 0 moved, four spares (one at LVT)
+
+Every open item lies where the base has its own, at the reporter's west pins and in the south strip, or is one of the base's slew misses; none is on a report net at the notch edge.
 
 Project checks
 --------------

@@ -10,16 +10,16 @@ The tile's figures come from its fifth routing run (runs/rsm_tile_route5.rst, fl
 
 | target | required | tile | reporter | top, base revision | top, revision B |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF OPEN, 25 passed; open: routing, drc, lvs, electrical | REVB_VERDICT |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps, 40 ps uncertainty | +23.8 ps | +78.2 ps | +92.9 ps (TT +267.0, FF +347.8) | met (sign-off's slack check passes) |
-| hold, 10 ps uncertainty | not negative at any corner | +9.6 ps | +11.6 ps | +15.9 ps SS, +12.6 ps TT, +9.1 ps FF | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF OPEN, 25 passed; open: routing, drc, lvs, electrical | SIGNOFF OPEN, 26 passed; open: routing, drc, lvs, electrical |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 1,250 ps, 40 ps uncertainty | +23.8 ps | +78.2 ps | +92.9 ps (TT +267.0, FF +347.8) | +11.0 ps on a report port at 685 ps (TT +180.7, FF +272.9) |
+| hold, 10 ps uncertainty | not negative at any corner | +9.6 ps | +11.6 ps | +15.9 ps SS, +12.6 ps TT, +9.1 ps FF | +10.4 ps SS, +8.1 ps TT, +5.0 ps FF |
 | `rec_` and `rpt_` ports, revision B | 685 ps each way | -- | -- | -- | met: `rec_` inputs +176.5 ps, outputs +2.7 ps, `rpt_` inputs +59.7 ps, outputs +8.6 ps (project port check) |
 | port skew at the port registers | at most 62.5 ps | met | met | met | met |
 | slew | at most 0.32 ns | met | met | 31 pins over at SS, up to 0.432 ns; 1 at TT and FF | 30 pins over at SS, up to 0.429 ns; 1 at TT and FF |
-| static IR drop | 1% each partition, 2% top | 0.26% VDD, 0.26% VSS | 0.22% VDD, 0.37% VSS | 1.32% VDD, 1.25% VSS | REVB_IR |
-| router markers, shorts in the merged layout | none | 0, 0 | 0, 0 | 57, 4 | 61, REVB_SHORTS |
-| DRC, no class of error beyond a stock block's | met | met | met | two rules, 6 markers (M4.S.1, M6.AUX.3) at the reporter's west pins | REVB_DRC |
-| power on the sustained workload | -- | 39.4 mW | 27.1 mW | 188.5 mW as sign-off counts it, each partition with its own run's power (3.8 mW of the top's own cells) | REVB_POWER |
+| static IR drop | 1% each partition, 2% top | 0.26% VDD, 0.26% VSS | 0.22% VDD, 0.37% VSS | 1.32% VDD, 1.25% VSS | 1.32% VDD, 1.25% VSS |
+| router markers, shorts in the merged layout | none | 0, 0 | 0, 0 | 57, 4 | 61, 6 |
+| DRC, no class of error beyond a stock block's | met | met | met | two rules, 6 markers (M4.S.1, M6.AUX.3) at the reporter's west pins | four rules, 8 markers (M4.AUX.3, M4.S.1, M6.AUX.3, M6.S.1) at the reporter's west pins |
+| power on the sustained workload | -- | 39.4 mW | 27.1 mW | 188.5 mW as sign-off counts it, each partition with its own run's power (3.8 mW of the top's own cells) | 188.5 mW as sign-off counts it |
 | utilization at placement (final beside it) | tile 52%, reporter 54%, within 1 point | 51.9% (54.9%) | 54.1% (57.8%) | -- | -- |
 | outline (die area goal) | 26,000, 10,500, 175,000 um2 | 188.03 x 137.70 um, 25,891 um2 | 176.04 x 58.86 um, 10,362 um2 | L of 376.17 x 463.33 um, 174,288 um2 bounding box | the same |
 | register clock after the tree, final SPEF | short and alike | 313.5 ps mean, 44.4 ps skew | 307.5 ps mean, 26.0 ps skew | the top's registers 560.2 to 664.4 ps (104.2 ps spread), tiles' means 609.4 to 669.7 ps, the reporter's 636.9 ps (flat, SS) | the top's registers 558.6 to 664.9 ps (106.3 ps spread, flat, SS) |
@@ -36,7 +36,7 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 ## Status
 
-`rsm_tile` and `rsm_reporter` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the databases of runs/rsm_tile_route5.rst and runs/rsm_reporter_route4.rst. The top is not signed off: its sign-off run is SIGNOFF OPEN, with timing, clocks, drop, power and every functional check passing and four items open (below). Revision B is taken by ECO on the repaired base (`make revb-top`, runs/rsm_top_revb3.rst): the 66 `rpt_` pins stand on the notch edge, no cell was added or moved, four spare buffers were connected (one swapped to LVT after routing), the clock is unchanged, its frozen check passes, its ports meet 685 ps, and 48 gate-level runs show the base's cycle-exact behaviour at every port; its sign-off is REVB_VERDICT_SHORT, open only where the base is. The hand-off views of the base were built again from these databases (`make handoff`, doc/integration.rst); those of revision B come from its fourth-run ECO and are out of date. Both describe layouts that are not signed off.
+`rsm_tile` and `rsm_reporter` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the databases of runs/rsm_tile_route5.rst and runs/rsm_reporter_route4.rst. The top is not signed off: its sign-off run is SIGNOFF OPEN, with timing, clocks, drop, power and every functional check passing and four items open (below). Revision B is taken by ECO on the repaired base (`make revb-top`, runs/rsm_top_revb3.rst): the 66 `rpt_` pins stand on the notch edge, no cell was added or moved, four spare buffers were connected (one swapped to LVT after routing), the clock is unchanged, its frozen check passes, its ports meet 685 ps, and 48 gate-level runs show the base's cycle-exact behaviour at every port; its sign-off is SIGNOFF OPEN with 26 checks passed, open only where the base is. The hand-off views of both revisions were built again from these final databases (`make handoff`, doc/integration.rst), with timing models that now carry the wires; they describe layouts that are not signed off.
 
 RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there, and the reporter's register files have their clocks gated by their enables (runs/rsm_reporter_power.rst).
 
