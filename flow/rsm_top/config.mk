@@ -145,10 +145,15 @@ export IO_PLACER_V = M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # global routing runs from flow/rsm_top/global_route.tcl (make grt-top)
-# Detailed routing levels off near 770 markers by its tenth iteration, at the
-# reporter's west pins and the south pins under tile 2, which more iterations
-# do not clear; fourteen keep the stage under an hour.
-export DETAILED_ROUTE_END_ITERATION = 14
+# The router stops at the first iteration that ends with no marker: the base
+# of the sixth routing run did so at its ninth. Fourteen were the limit while
+# the south pins left about 770 markers that more iterations did not clear;
+# with those fixed, the repair ECO's reroute of every net in the second whole
+# run still stood at 34, 34, 3 and 3 markers in its last four iterations when
+# the limit of fourteen ended it, so the limit is now forty. An iteration with
+# a handful of markers reroutes only their neighbourhood and takes well under
+# a minute.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # final
 # the partitions' layouts are merged into the top's; a partition without its
