@@ -49,6 +49,16 @@ proc report_corners {stage} {
 }
 
 # extracted parasitics
+# The resizer estimates each net that it creates or changes, and with no
+# estimate at all it falls back to wire-load models (EST-0027), which give
+# such a net no wire: the first top ECO timed its hold buffers and repeaters
+# so (runs/rsm_top_eco1.rst), and the second whole run's strengthening after
+# hold repair found no driver near the slew limit, while the rerouted nets of
+# its hold buffers reached 0.38 to 0.40 ns at SS. Every net is therefore
+# estimated from the placement first, and the extracted wires then take the
+# place of the estimate on every net that the extraction holds, so that only
+# the nets that the repair changes are timed on estimates.
+estimate_parasitics -placement
 source [file join [file dirname [info script]] extracted_wires.tcl]
 read_extracted_wires $::env(OBJECTS_DIR)/eco_repair.spef $corners
 report_corners "before the ECO"
@@ -283,10 +293,58 @@ foreach net $nets {
 }
 utl::info FLW 973 "[llength $nets] nets to be routed again"
 
+# A net that connects the same pins as before, each of them still inside one
+# of its guides, keeps its guides: a resized driver or a cell that the
+# legaliser shifted by a few sites needs no new global route. New global
+# routes in the crowded design came out longer than the base's: in the second
+# whole run the scan-enable net to the channel stage, whose driver the repair
+# had made stronger, was routed 410 um and reached 0.8 ns at SS.
+proc pin_center_in_guides {box guides} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach guide $guides {
+    if {$x >= [$guide xMin] && $x <= [$guide xMax] && $y >= [$guide yMin] && $y <= [$guide yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc guides_cover_pins {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [$guide getBox]
+  }
+  if {[llength $guides] == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![pin_center_in_guides [$iterm getBBox] $guides]} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {![pin_center_in_guides [$bterm getBBox] $guides]} {
+      return 0
+    }
+  }
+  return 1
+}
+set new_routes {}
+foreach net $nets {
+  set name [$net getName]
+  if {$router ne "fastroute" && [dict exists $connections $name]
+      && [dict get $connections $name] eq [net_pins $net] && [guides_cover_pins $net]} {
+    continue
+  }
+  lappend new_routes $net
+}
+utl::info FLW 979 "[llength $new_routes] of them routed globally again,\
+  [expr {[llength $nets] - [llength $new_routes]}] keep their guides"
+
 if {$router eq "fastroute"} {
   global_route -end_incremental
 } else {
-  eco_route_keeping_guides $block $nets $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_route_keeping_guides $block $new_routes $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 
 # guides inside a partition, and the wires to destroy
