@@ -600,5 +600,35 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - --
      - --
      - `signoff_run2.rst <signoff_run2.rst>`_
+   * - whole run 3, tile
+     - ``rsm_tile``
+     - third whole sign-off run from a clean checkout, on a new machine: synthesis to GDS, views, SIGNOFF PASS with the second run's figures
+     - 0 (+170.2)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 13,870 (54.8%)
+     - `signoff_run3.rst <signoff_run3.rst>`_
+   * - whole run 3, reporter
+     - ``rsm_reporter``
+     - third whole sign-off run: synthesis to GDS, views, SIGNOFF PASS with the second run's figures
+     - 0 (+229.8)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,765 (57.6%)
+     - `signoff_run3.rst <signoff_run3.rst>`_
+   * - whole run 3, top
+     - ``rsm_top``
+     - third whole sign-off run, stopped after the top's repair ECO (variant ``repaired``, at 14 threads); sign-off's slack, electrical, routing and LVS checks alone: slack and routing pass, slew open (36 pins); full sign-off, revision B and the project's checks not run
+     - 0 (+43.8)
+     - 0
+     - +0.4
+     - 3,500 (wire)
+     - 0
+     - --
+     - `signoff_run3.rst <signoff_run3.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -36,11 +36,19 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 ## Status
 
+A third `make signoff` (runs/signoff_run3.rst, 2026-12-21/22) started from a clean checkout of 1921616, was moved forward to c091230 before any top stage had started, and was stopped after the top's repair ECO, since this machine runs the flow about 1.8 times slower than the one of the second run and the whole run would take about nine hours. Its partitions give SIGNOFF PASS again with the second run's figures. Its repaired top (the repair run by hand at 14 threads) was judged by sign-off's slack, electrical, routing and LVS checks alone: routing passes with no marker and slack passes in both modes at every corner (setup +43.8 ps at SS, hold +0.4 ps at FF), slew is open (36 pins at SS, up to 0.403 ns), and LVS passes (the router's short of the second run is gone). The top's full sign-off, revision B and the project's checks on that database were not run. The table below is still the second run's.
+
 `rsm_tile` and `rsm_reporter` are signed off from a clean checkout: the second whole run rebuilt both from their sources, the reporter now with pins of the layer's width, and `signoff run signoff/NAME.toml` gives SIGNOFF PASS on their databases. The top is not signed off: its sign-off run is SIGNOFF FAIL, on a stale pending row for DRC, with routing (3 markers), LVS (1 short), hold (up to -7.4 ps) and slew (32 pins) open. Revision B is taken by ECO on the repaired base in the same run (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell was added or moved and no spare connected, the clock is unchanged, its ports meet 685 ps, 48 gate-level runs show the base's behaviour at every port, and its reroute of every signal net ended with no router marker, so its routing, DRC and LVS are clean. Its sign-off is SIGNOFF FAIL on a frozen except that matched no change (now removed; the frozen check passes on the same database), on pending rows with nothing left under them, and on hold (-5.4 ps at FF), with slew open (37 pins). The hand-off views of the base were built from this run's final databases after it (`make handoff`, which now derives the partition budgets itself); they describe a layout that is not signed off at the top.
 
 RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there, and the reporter's register files have their clocks gated by their enables (runs/rsm_reporter_power.rst).
 
-Closed in this round:
+Closed in this round (runs/signoff_run3.rst):
+
+- The repair ECO times the nets that it creates or changes on placement estimates, not on wire-load models with no wire (`EST-0027`), and a net whose pins are unchanged and still inside its guides keeps its guides.
+- The top's detailed routing may take forty iterations. The repair ECO's reroute then ended with no marker at its thirteenth iteration in the third run, where the second run's stopped at three markers and one short in the register master; sign-off's routing and LVS checks pass on that database.
+- Hold at the top: the hold swaps of the slew ECO (a5fb17e) ran in the flow for the first time, 7 swaps, and sign-off's slack check passes on the repaired top at every corner in both modes (+0.4 ps at FF).
+
+Closed in the round before (runs/signoff_run2.rst):
 
 - The top's south pins: each south pin's buffer now stands in the first row above tile 2 at the pin's x, and the strip is open under the whole of tile 2. Global routing takes every south net but one straight north over tile 2 on its pin's track, the top's detailed routing ends with no marker, and no router marker, short or DRC marker is left at the south pin window (10 markers and 2 shorts in the first run) (runs/rsm_top_route6.rst).
 - The reporter's west pins: with 24 nm pins no marker is left there in the whole run (10 in the first).
@@ -50,12 +58,12 @@ Closed in this round:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top routing and LVS: 3 router markers and 1 short in one spot of the register master, after the repair ECO's reroute, where 103 hold buffers raised the cells' share of a 9 x 12 um window from 63% to 69%. The base's own routing ended with none. Padding the new cells did not move them out (98 left there), and a longer detailed routing was stopped unfinished.
-- Top hold: -7.4 ps at FF, -2.9 ps at SS, on the channel stage's read data into the register master, left by the reroute and the clock trim. The slew ECO's new hold swaps met it on a copy of the database (+7.4 ps at FF), not yet in a whole run; flat timing on that copy still misses at FF by 1.1 ps (func) and 3.9 ps (shift) on `rec_tdata` input paths, which sign-off's slack check passes.
-- Top slew: 32 pins over 0.32 ns at SS, up to 0.799 ns: 16 scan-enable pins of the channel stage on one net routed 410 um from a BUFx12 over tile 1, 9 loads of the distributor's scan flop `previous[1]`, 5 distributor scan-enable pins and two single pins. The repair ECO sizes and buffers on the base's wires before it routes every net again; a slew repair on the rerouted wires is the step that the flow lacks.
-- Revision B: hold -5.4 ps at FF and -1.7 ps at TT on the base's path, after its own reroute, which no threshold-voltage step follows; 37 slews at SS on the base's nets.
+- Top slew: 36 pins over 0.32 ns at SS in the third run (16 at TT and FF), up to 0.403 ns: 16 scan-enable pins of the channel stage behind a repeater that the repair ECO inserted, whose new net is timed on estimates and routed anew, and 20 loads of four SDFHx1 scan flops at SS only. Each of these nets came within 10% of the limit only after the reroute; a buffer for far loads at the repair's stage caught none of them. A repair on the rerouted wires (stronger scan flops, a buffer near the channel stage's loads) with only the touched nets routed again is the missing step.
+- Top hold margin: +0.4 ps at FF on sign-off's slack check; flat timing, which reads hold inside a level a few picoseconds worse, was not run on the third run's database, and on the second run's copy with the hold swaps it missed at FF by 1.1 ps (func) and 3.9 ps (shift) on `rec_tdata` input paths.
+- Revision B was not run in the third run; its second-run figures stand: hold -5.4 ps at FF and -1.7 ps at TT on the base's path after its own reroute, and 37 slews at SS on the base's nets.
 - The locked limits' `rec_` and `rpt_` port entries (500 and 560 ps) bind ahead of revision B's own 685 ps, so sign-off's sdc check does not judge revision B's budgets; its slack check and the project's port check time them at 685 ps.
-- The top's own registers spread over 114.9 ps at SS (flat timing); port skew passes, and no limit is set for the spread.
+- The top's own registers spread over 114.9 ps at SS in the second run's flat timing; port skew passes, and no limit is set for the spread.
+- On this machine a whole `make signoff` at eight threads takes about nine hours, longer than a session: the release run has to be resumed across sessions, which make allows since each stage restarts from the last database that is up to date.
 - Release 1.0 is not named, since the top and revision B are not signed off.
 
 ## Use
