@@ -37,6 +37,7 @@ help:
 	@echo "  BLOCK-eco-hold VARIANT=NAME FROM=NAME               hold ECO on a routed variant"
 	@echo "  BLOCK-eco-vt                                        slew and setup ECO by threshold voltage on the final database"
 	@echo "  BLOCK-eco-repair VARIANT=NAME FROM=NAME             slew, setup and hold ECO on a routed variant"
+	@echo "  BLOCK-eco-slew                                      slew ECO on the final database, changed nets routed again"
 	@echo "  BLOCK-clean-floorplan                               restart from the floorplan"
 	@echo "ci-tile: the tile through global placement and its checks"
 	@echo "handoff: hand-off views of every level (REVISION=base)"
@@ -127,6 +128,28 @@ ECO_CLOCK_TRIM =
 	DESIGN_SDC=$(CURDIR)/constraints/$*.sdc \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
 	test $(call results,$*)/6_final.gds -nt $(call results,$*)/6_final.odb || $(call orfs,$*) do-gds
+
+# Slew ECO on a final database (flow/common/eco_slew.tcl): each net with a pin
+# within ECO_FINAL_SLEW_MARGIN percent of the slew limit at any corner gets a
+# stronger driver or a buffer at its loads, and only the nets on the changed
+# cells are routed again. The SPEF is then extracted again in a session of
+# its own, and the threshold-voltage ECO, which reads it, follows with the GDS.
+# Every other net keeps its wires, so the margin only covers the timer's
+# differences from sign-off's extraction.
+ECO_FINAL_SLEW_MARGIN = 2
+%-eco-slew:
+	ECO_SLEW_SLOW_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
+	ECO_SLEW_FAST_LIB_FILES=$(call orfs_variable,$*,FAST_LIB_FILES) \
+	ECO_SLEW_TYPICAL_LIB_FILES=$(call orfs_variable,$*,TYPICAL_LIB_FILES) \
+	DESIGN_ODB=$(CURDIR)/$(call results,$*)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(call results,$*)/6_final.spef \
+	DESIGN_SDC=$(CURDIR)/constraints/$*.sdc ECO_FINAL_SLEW_MARGIN=$(ECO_FINAL_SLEW_MARGIN) \
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=6_3_eco_slew
+	test $(call results,$*)/6_final.spef -nt $(call results,$*)/6_final.odb || \
+	DESIGN_ODB=$(call results,$*)/6_final.odb NETLIST=$(call results,$*)/6_3_eco_slew.v \
+	SPEF=$(call results,$*)/6_final.spef LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/$*/6_3_eco_slew_spef.log scripts/write_parasitics.tcl
+	$(MAKE) $*-eco-vt
 
 # checks on a placed database
 %-checks:

@@ -120,43 +120,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 # stronger twins the flow otherwise leaves out. Wires stay as they are, so the
 # extracted parasitics still hold for the check after each step. A stronger
 # driver is also faster, so hold is repaired after it.
-proc stronger_master {master} {
-  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast flavor]} {
-    return ""
-  }
-  # the weakest with twice the drive or more, else the strongest there is
-  set best ""
-  set best_drive 0
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavor}\$" $name -> other_drive]} {
-        continue
-      }
-      if {$other_drive <= $drive} {
-        continue
-      }
-      set doubled [expr {$other_drive >= 2 * $drive}]
-      set best_doubled [expr {$best_drive >= 2 * $drive}]
-      if {$best ne "" && !($doubled && (!$best_doubled || $other_drive < $best_drive))
-          && !(!$doubled && !$best_doubled && $other_drive > $best_drive)} {
-        continue
-      }
-      # the flow's own exclusions hold, except the scan flops' stronger twins
-      set excluded 0
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name] && !([string match SDF* $base] && $pattern eq "SDF*")} {
-          set excluded 1
-        }
-      }
-      if {!$excluded} {
-        set best $name
-        set best_drive $other_drive
-      }
-    }
-  }
-  return $best
-}
+source [file join [file dirname [info script]] eco_cells.tcl]
 proc slew_drivers {} {
   set drivers {}
   foreach corner $::corners {
@@ -250,19 +214,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 utl::info FLW 972 "$added cells added, $changed resized or moved, $removed removed by repair"
 
-# Only the new and changed cells are legalised. Every other placed cell is
-# locked for the detailed placer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $block $touched
 check_placement -verbose
 
 # nets to route again

@@ -1,5 +1,21 @@
 # shared steps of the ECOs that route a level again from its guides
 
+# Only the new and changed cells are legalised. Every other placed cell is
+# locked for the detailed placer and released after it.
+proc eco_legalize {block touched} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # A guide of a new route that enters a partition's interior on a layer that
 # its abstract obstructs would send the detailed router into the block, so
 # the stage stops on it. Pins lie at the edge, hence the margin.
@@ -94,4 +110,60 @@ proc eco_route_keeping_guides {block nets report} {
     }
   }
   utl::info FLW 974 "[dict size $kept] nets keep their guides"
+}
+
+# Detailed routing of the nets that lost their wires, in the ECO's own
+# session, around every other net's wires, which stay. In a session of its
+# own from the written database, the router routed every net again on top of
+# the kept wires (346,635 markers halfway through its first pass on the top,
+# runs/rsm_top_eco1.rst); in the session that destroyed the wires, it routes
+# the nets without wires around the others, and the nets whose wires it
+# changed all the same are counted. The result must have a wire on every
+# net and no marker.
+proc eco_wire_signature {wire} {
+  set box [$wire getBBox]
+  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc eco_route_in_session {nets drc} {
+  # the level's own iteration limit, else the router's default of 64
+  set iterations 64
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  # every other routed net's wire, to count those that the router changed
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set kept [$net getName] [eco_wire_signature [$net getWire]]
+    }
+  }
+  file delete $drc
+  detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+  set changed 0
+  dict for {name signature} $kept {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire eq "NULL" || [eco_wire_signature $wire] ne $signature} {
+      incr changed
+    }
+  }
+  utl::info FLW 1026 "$changed of the [dict size $kept] nets that kept their wires were changed by the router"
+  set unrouted {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 1019 "[llength $unrouted] nets have no wire after detailed routing: $unrouted"
+  }
+  if {![file exists $drc]} {
+    utl::error FLW 1020 "the detailed router wrote no marker report"
+  }
+  set channel [open $drc]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  if {$markers > 0} {
+    utl::error FLW 1021 "$markers router markers after the ECO's detailed routing ($drc)"
+  }
+  utl::info FLW 1022 "detailed routing of [llength $nets] nets ends with no marker"
 }

@@ -5,34 +5,8 @@
 # and pins, so no wire moves, and only the DEF, the netlist and the GDS are
 # written again.
 set corners {slow fast typical}
-foreach corner $corners {
-  set libs($corner) $::env(ECO_VT_[string toupper $corner]_LIB_FILES)
-  if {[llength $libs($corner)] == 0} {
-    puts "eco_vt: FAIL, no Liberty files for the $corner corner"
-    exit 1
-  }
-}
-foreach file [concat $libs(slow) $libs(fast) $libs(typical) $::env(DESIGN_ODB) $::env(DESIGN_SPEF) $::env(DESIGN_SDC)] {
-  if {![file exists $file]} {
-    puts "eco_vt: FAIL, no file $file"
-    exit 1
-  }
-}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(DESIGN_ODB)
-set block [ord::get_db_block]
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $::env(DESIGN_SPEF)
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_final.tcl]
+set block [eco_read_final eco_vt ECO_VT $corners]
 
 # pins over their limit at any corner, each once
 source [file join [file dirname [info script]] extracted_wires.tcl]

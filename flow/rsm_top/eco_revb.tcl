@@ -11,6 +11,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -317,17 +318,7 @@ set touched [concat {*}[dict values [changed_cells $block $before]]]
 # legally in their clusters, so this normally has nothing to do.
 if {[llength $touched] > 0} {
   remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  eco_legalize $block $touched
 }
 check_placement -verbose
 
@@ -363,7 +354,6 @@ foreach net $nets {
 utl::info FLW 963 "[llength $nets] nets to be routed again"
 
 # global routing, as in the repair ECO at this level
-source [file join [file dirname [info script]] .. common eco_route.tcl]
 eco_route_keeping_guides $block $nets $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 
 set length 0
@@ -429,3 +419,13 @@ utl::info FLW 971 [format "%d cells added, %d moved, %d resized, %d spares conne
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# With ECO_REROUTE = touched, the nets above are routed here around the
+# base's wires, which stay, and the flow goes on from the routed database.
+# The second whole run routed every signal net again instead, and revision B
+# then missed hold by 5.4 ps at FF on a base path and had 37 slews on the
+# base's nets, none on a report net (runs/signoff_run2.rst).
+if {$::env(ECO_REROUTE) ne "all"} {
+  eco_route_in_session $nets $::env(REPORTS_DIR)/5_1_eco_revb_drc.rpt
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+}

@@ -91,9 +91,14 @@ RSM_TOP_REPAIRED = $(BUILD)/rsm_top/results/asap7/rsm_top/$(REPAIRED)
 # pins over the slew limit at SS from 45 to 31 without moving a wire. It also
 # swaps the cells of register paths that miss setup on the routed wires, which
 # the repair ECO meets only on estimates before its reroute (runs/signoff_run1.rst).
+# The slew ECO on the final database follows (flow/common/eco_slew.tcl): the
+# repair ECO's reroute of every signal net left 36 pins over the limit at SS
+# in the third whole run, on five nets that it had timed under the limit, and
+# this stage mends them with only their own nets routed again.
 repair-top: final-top
 	test $(RSM_TOP_REPAIRED)/6_final.gds -nt $(RSM_TOP_RESULTS)/6_final.odb || \
-	{ $(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base && $(MAKE) rsm_top-eco-vt VARIANT=$(REPAIRED); }
+	{ $(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base && $(MAKE) rsm_top-eco-vt VARIANT=$(REPAIRED) && \
+	  $(MAKE) rsm_top-eco-slew VARIANT=$(REPAIRED); }
 
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
@@ -102,9 +107,9 @@ early-top: place-top
 # (flow/rsm_top/eco_revb.tcl), which carries the base's threshold-voltage swaps
 # and stands as the variant's routed database. The report pins move to the notch edge, a spare
 # buffer is connected where a report port path misses the 685 ps budget by
-# ECO_REVB_SLACK_MARGIN on estimated wires, every signal net is routed again
-# from the kept guides, and the flow's detailed routing, fill, final report and
-# GDS follow. The variant's stages read the revision B SDC.
+# ECO_REVB_SLACK_MARGIN on estimated wires, the changed nets are routed again
+# in the ECO's session around the base's wires, which stay, and the flow's
+# fill, final report and GDS follow. The variant's stages read the revision B SDC.
 REVB = revb
 REVB_FROM = $(REPAIRED)
 ECO_REVB_SLACK_MARGIN = 20
@@ -116,10 +121,10 @@ revb-top:
 	mkdir -p $(RSM_TOP_RESULTS)
 	cp -p $(addprefix $(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB_FROM)/,1_2_yosys.v 5_route.sdc) $(RSM_TOP_RESULTS)/
 	cp -p $(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB_FROM)/6_final.odb $(RSM_TOP_RESULTS)/5_route.odb
-	ECO_REVB_SLACK_MARGIN=$(ECO_REVB_SLACK_MARGIN) ECO_REROUTE=all \
+	ECO_REVB_SLACK_MARGIN=$(ECO_REVB_SLACK_MARGIN) ECO_REROUTE=touched \
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_eco_revb
-	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) revb-spares-top
 
