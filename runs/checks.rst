@@ -270,6 +270,8 @@ The top's SDC derates every cell by 5%, since no arc of the partitions' timing v
 
 In the shift mode the SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``. The first shift run at the fast corner left the clock pins of all four tiles' lane registers without an arrival, so they went untimed. The shift run now holds 1 at the scan flops' own scan enable pins instead of at the port, and every register of the flat design then gets its clock. The run also lists any clock pin that gets no edge.
 
+The SDC's port budgets count from the register clock pin nearest the mean clock arrival (sign-off's ``at_mean_arrival``). Sign-off times the top with the partitions as macros, which that mean leaves out, so its reference is a register of the top's own. In the flat netlist the partitions' 28,000 registers took part in the mean, which fell 18 ps earlier at FF, and the reference pin with it: on the third whole run's repaired top after the slew ECO, the fast-corner run read hold -4.6 ps on ``rec_tdata`` input paths into the record input stage (10 paths from -3.3 ps), where sign-off's slack check on the same database reads +1.0 ps. While the SDC is read, the run now gives that mean the top's own registers only (the clock pins outside ``u_tile0`` to ``u_tile3`` and ``u_reporter``), as sign-off does, and fails if there is none. On the same database the fast-corner run then reads setup +364.4 ps and hold +1.0 ps and passes; the run before the change is the failing input that this change was seen against.
+
 The first runs were made on the partitions' global-routing databases and the top's placed database from before its chains were stitched, all with wires estimated from the placement. Both corners fail, and the cause is the top, which had no clock tree yet. Its clock net reaches its 1,606 registers and the five partitions' clock pins unbuffered, so the partitions' registers are clocked from 5.0 to 7.6 ns after the clock edge at the slow corner:
 
 .. code-block:: text

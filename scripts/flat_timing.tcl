@@ -69,9 +69,45 @@ foreach {name module} $partitions {
 # The top's SDC derates every cell by 5%, since no arc of the partitions'
 # views runs through a memory. In the flat netlist the memories, which have
 # typical views only, take the partitions' 10% by library cell here.
+# The SDC's port budgets count from the clock pin nearest the mean arrival at
+# the registers (sign-off's at_mean_arrival). Sign-off times the top with the
+# partitions as macros and leaves their registers out of that mean; here they
+# are flat, and their 28,000 registers pulled the mean 18 ps early at FF in
+# the third whole run, which read hold on the record input's port paths
+# 18 ps worse than sign-off's budget does (-4.6 ps against +1.0). While the
+# SDC is read, the register list that the mean is taken over is the top's own
+# registers, as at sign-off.
+rename ::sta::all_registers ::sta::all_registers_flat
+set ::top_registers_only 0
+proc ::sta::all_registers {args} {
+  set registers [::sta::all_registers_flat {*}$args]
+  if {!$::top_registers_only || [lsearch -exact $args -clock_pins] < 0} {
+    return $registers
+  }
+  set own {}
+  foreach pin $registers {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach {partition module} $::partitions {
+      if {[string match "$partition/*" $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend own $pin
+    }
+  }
+  if {[llength $own] == 0} {
+    fail "no register of the top's own among [llength $registers] clock pins"
+  }
+  return $own
+}
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 set ::clock_tree_built 1
+set ::top_registers_only 1
 read_sdc constraints/rsm_top.sdc
+set ::top_registers_only 0
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]

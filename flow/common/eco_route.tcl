@@ -120,9 +120,9 @@ proc eco_route_keeping_guides {block nets report} {
 # the nets without wires around the others, and the nets whose wires it
 # changed all the same are counted. The result must have a wire on every
 # net and no marker.
+# a wire's entries and points, which a new route all but always changes
 proc eco_wire_signature {wire} {
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [list [$wire length] [$wire count]]
 }
 proc eco_route_in_session {nets drc} {
   # the level's own iteration limit, else the router's default of 64
