@@ -95,10 +95,17 @@ RSM_TOP_REPAIRED = $(BUILD)/rsm_top/results/asap7/rsm_top/$(REPAIRED)
 # repair ECO's reroute of every signal net left 36 pins over the limit at SS
 # in the third whole run, on five nets that it had timed under the limit, and
 # this stage mends them with only their own nets routed again.
+# Routing depends on the thread count, so the ECOs run at the counts that
+# made the signed-off database of the third whole run: the repair ECO and its
+# threshold-voltage ECO at 14 threads, the slew ECO at 12 (runs/signoff_run3.rst).
+# The machine needs 14 cores for them.
+REPAIR_THREADS = 14
+SLEW_THREADS = 12
 repair-top: final-top
 	test $(RSM_TOP_REPAIRED)/6_final.gds -nt $(RSM_TOP_RESULTS)/6_final.odb || \
-	{ $(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base && $(MAKE) rsm_top-eco-vt VARIANT=$(REPAIRED) && \
-	  $(MAKE) rsm_top-eco-slew VARIANT=$(REPAIRED); }
+	{ $(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base NUM_CORES=$(REPAIR_THREADS) && \
+	  $(MAKE) rsm_top-eco-vt VARIANT=$(REPAIRED) NUM_CORES=$(REPAIR_THREADS) && \
+	  $(MAKE) rsm_top-eco-slew VARIANT=$(REPAIRED) NUM_CORES=$(SLEW_THREADS); }
 
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
@@ -115,7 +122,9 @@ REVB_FROM = $(REPAIRED)
 ECO_REVB_SLACK_MARGIN = 20
 RSM_REVB_SDC = $(CURDIR)/constraints/rsm_top_revb.sdc
 .PHONY: revb-top check-revb-final-top
+# at the thread count of the third whole run's revision B
 revb-top: VARIANT = $(REVB)
+revb-top: NUM_CORES = 10
 revb-top:
 	test "$(REVB)" != "$(REVB_FROM)"
 	mkdir -p $(RSM_TOP_RESULTS)
