@@ -630,5 +630,25 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run3.rst <signoff_run3.rst>`_
+   * - whole run 3, top slew ECO
+     - ``rsm_top``
+     - the third run resumed in the next session: slew ECO on the repaired top's final database (``make rsm_top-eco-slew``, 12 threads), 22 nets routed again; SIGNOFF PASS, 29 checks; every project check on it passes
+     - 0 (+43.2)
+     - 0
+     - +1.0
+     - --
+     - 0
+     - --
+     - `signoff_run3.rst <signoff_run3.rst>`_
+   * - whole run 3, revision B
+     - ``rsm_top``
+     - revision B on the slew ECO's database (``make revb-top``, 10 threads), only its 66 report nets routed again; SIGNOFF OPEN, 29 passed, open on hold (-0.9 ps at FF); slew, frozen, routing, DRC and LVS pass
+     - 0 (+22.0)
+     - 0
+     - -0.9
+     - --
+     - 0
+     - --
+     - `signoff_run3.rst <signoff_run3.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

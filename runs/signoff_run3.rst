@@ -1,9 +1,11 @@
-Third whole sign-off run, to the top's repair ECO
-=================================================
+Third whole sign-off run
+========================
 
 .. image:: signoff_run3.png
 
-The picture is the merged GDS of the top's repaired variant from this run (``make rsm_top-picture VARIANT=repaired``).
+The picture is the merged GDS of the top's repaired variant from this run after the slew ECO (``make rsm_top-picture VARIANT=repaired``).
+
+The run went on in a second session on 2026-12-22 (section `Resumed: the slew ECO, the top's sign-off and revision B`_ below), on the same build folder.
 
 ``make signoff`` started at 19:52 UTC on 2026-12-21 from a clean checkout of commit 1921616 with build/ empty, on a new machine of the same kind (15 cores, 47 GB, Xeon at 2.0 GHz), every stage at eight threads. The checkout was moved forward twice, each time before any top stage had started:
 
@@ -184,3 +186,129 @@ What this run decides
 - The repair ECO's reroute of the top now ends with no marker, and the top's hold is met at every corner on sign-off's own slack check (+0.4 ps at FF) with setup +43.8 ps at SS: the hold swaps by threshold voltage work in the flow.
 - The top's routing, LVS, setup and hold pass sign-off's own checks on the repaired database; the one class of those judged that is left open is slew: 36 pins at SS, all on nets that the reroute lengthened, up to 0.403 ns (half of the second run's worst).
 - On this machine the whole run is longer than a session at eight threads (about nine hours); the run must be resumed across sessions, which make allows since each stage restarts from the last database that is up to date.
+
+Resumed: the slew ECO, the top's sign-off and revision B
+--------------------------------------------------------
+
+The run went on at 01:49 UTC on 2026-12-22 on the same build folder, whose checkout was moved to dc3781d and then, step by step, to the commits of this section (c04200a, d903018, 4c23fb5). None of them changes a file that a stage before the top's repair reads; the top's base and repair ECO of the first session stand.
+
+Sign-off on the repaired top as the first session left it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full ``signoff run signoff/rsm_top.toml -D variant=repaired`` on that database (78 minutes, the DRC check 4,658 s of them) passed every check but two: electrical, open on the 36 slews above, and the pending rows that dc3781d removes (routing, LVS and slack, which the checkout of c091230 still held). DRC passes at the top on that database.
+
+The slew ECO on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/eco_slew.tcl`` (``make BLOCK-eco-slew``, now the last step of ``make repair-top``) reads the final database with the flow's extracted wires at the three corners, takes each net with a standard cell's pin within 2% of the 320 ps limit (ports and partition pins have no limit and are left out), and gives its driver its stronger twin where the driver's own slew is half of its worst load's or more, or else a buffer halfway between the driver and those loads. Only the changed cells are legalised and only the nets on their pins lose their wires; the detailed router then runs in the same session, around every other net's wires.
+
+A test first: with one net's wire destroyed on the repaired database, the detailed router in the session that destroyed it kept the other nets' wires (3 to 11 markers in its first pass, where a full reroute starts from thousands) but took 23 minutes at eight threads over that first pass, since it visits every region of the die. The test was stopped there.
+
+The stage, run at 12 threads on a copy of the repaired variant beside the sign-off run above:
+
+.. code-block:: text
+
+   [INFO FLW-1025] 18 ports and partition pins within the margin left out: they have no limit
+   [INFO FLW-1010] 36 cell pins within 2% of the slew limit at one corner or more
+   [INFO FLW-1016] net1193: eco_slew_buf_0 takes 16 loads at (170.6, 266.4) um (driver 15 ps, loads up to 408 ps)
+   [INFO FLW-1014] u_distributor/_0024_: u_distributor/previous\[1\]$_SDFFE_PN1P_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L (driver 350 ps, loads up to 373 ps)
+   [INFO FLW-1014] u_register_master/_0011_: u_register_master/tile_req\[3\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L (driver 352 ps, loads up to 364 ps)
+   [INFO FLW-1014] u_record_input/_0006_: u_record_input/records\[31\]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L (driver 337 ps, loads up to 344 ps)
+   [INFO FLW-1014] u_distributor/_0000_: u_distributor/tile_up\[1\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L (driver 307 ps, loads up to 326 ps)
+   [INFO FLW-1017] 4 drivers made stronger, 1 buffers added
+   [INFO FLW-1018] 22 nets to be routed again: ...
+   [INFO FLW-1022] detailed routing ends with no marker
+
+Its detailed routing went 471, 65, 50, 3 and 0 markers in five iterations (38 minutes); the whole stage, with the SPEF extracted again and the threshold-voltage ECO after it, took 52 minutes. The buffer's halfway point lies over tile 1, and the legaliser put it at (170.6, 315.1) um, beside the channel stage's loads; the four flops moved by 1.8 to 4.6 um. Compared by their DEF wiring, 137 nets changed: the 21 rerouted nets that existed before and 116 others that the router touched, among them the register clock's root and a few of its branches. The threshold-voltage ECO that follows found no pin over the slew limit, no register path short of setup and none short of hold at any corner, and swapped nothing. Run again on its own result, the stage finds no pin within the margin and leaves the database as it is. The stage that ran had the detailed routing and its checks inline; c04200a moved them into procedures shared with revision B and added the count of kept nets that the router changed, with the same steps. The variant was then renamed ``repaired``, and the first session's database kept as ``repaired_noslew``.
+
+The top's sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rsm_top.toml --out build/signoff/rsm_top --record -D variant=repaired``, at d903018 (80 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS rsm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, top after the slew ECO
+     - third run
+     - second run
+   * - setup at SS / TT / FF
+     - +43.2 / +282.7 / +385.3 ps
+     - +22.0 ps at SS
+   * - hold at SS / TT / FF, both modes
+     - +27.0 / +12.7 / +1.0 ps
+     - -2.9 / -4.0 / -7.4 ps
+   * - pins over the slew limit
+     - none at any corner
+     - 32 at SS
+   * - router markers, DRC, LVS
+     - 0, pass, pass
+     - 3, pass, 1 short
+   * - static IR drop, worst rail
+     - 1.32%
+     - 1.32%
+   * - port skew, register clock skew, clock slew at SS
+     - 52.4 ps, 110.8 ps, 50.1 ps
+     - 50.7 ps
+   * - power on the sustained workload
+     - 188.0 mW
+     - 188.0 mW
+
+The hold at FF passes by 1.0 ps on the channel stage's ``reg_idle_out[1]`` into the register master's ``tile_idle[1]``; the next two paths of that kind pass by 2.9 and 4.3 ps.
+
+The project's checks on the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each as ``make signoff`` runs it, on the same database, at three threads:
+
+.. code-block:: text
+
+   scan-rsm_top             PASS  263 s   12 chains, 31,768 flops
+   slvt-rsm_top             PASS    2 s
+   utilization-rsm_top      PASS    3 s   66.1% at placement and final, no target
+   clock-rsm_top            PASS   48 s
+   channels-top             PASS    2 s
+   flat-timing-slow         PASS  412 s   setup +43.2 ps, hold +19.4 ps
+   flat-timing-fast         PASS  233 s   setup +364.4 ps, hold +1.0 ps
+   flat-timing-shift        PASS  444 s   setup +1,068.0 ps, hold +1.0 ps (FF)
+   revision-b-ports         PASS   80 s
+
+The flat runs are those of 4c23fb5. Before it, the fast-corner run failed at -4.6 ps on ``rec_tdata`` input paths into the record input stage: its mean clock arrival for the port budgets took in the partitions' 28,000 registers, which sign-off leaves out, and its reference pin came 18 ps earlier (runs/checks.rst, Flat timing). The slow-corner run of that version passed (setup +43.2 ps, hold +19.4 ps as now), and its shift run was cut off by the change of the script under it, so it is not counted. In flat timing at SS the top's own registers spread over 118.8 ps (607.8 to 726.5 ps), the reporter's over 33.0 ps.
+
+Revision B
+~~~~~~~~~~
+
+``make revb-top NUM_CORES=10`` on the slew ECO's database, at 4c23fb5 (the first start stopped on the count of kept nets, whose bounding box this OpenROAD gives as an optional, fixed there): the 66 ``rpt_`` pins move to the notch edge, no cell is added, moved or resized, no spare is connected, the clock network is unchanged, and only the 66 report nets lose their wires. Routed in the ECO's session around the base's wires, they went 1,869, 38, 19 and 0 markers; the router changed 4 of the 10,602 nets that kept their wires. The stage took 66 minutes. The spare step after it found the report ports at +80.4 ps (max) and +179.8 ps (min) and swapped nothing.
+
+Sign-off's slack, electrical and frozen checks on it first (``--only``, its own ``--out``): electrical passes with no pin over the limit (37 in the second run, whose revision B routed every signal net again), frozen passes, and hold misses by 0.9 ps at FF in both modes on the base's worst hold path, ``reg_idle_out[1]`` to ``tile_idle[1]``, with setup +22.0 ps at SS (on ``rec_tready``, timed at revision B's budget). The three worst hold paths at FF read 1.8 to 1.9 ps worse than in the base. Compared by their DEF wiring with the base, the 4 nets that the router changed are the clocks' roots: ``cfg_clk``, ``clknet_0_cfg_clk``, ``clknet_clkroot_registers`` and ``clknet_0_clknet_clkroot_registers``, routed again in its later iterations while it cleared the report nets' markers (the slew ECO's routing changed the same root nets). Holding the clock nets' wires while an ECO routes, which the router's own settings do not do, is the missing step. The pending rows were set from that: ``rsm_top_revb:electrical`` removed, ``rsm_top_revb:slack`` rewritten.
+
+The full ``signoff run signoff/rsm_top_revb.toml --out build/signoff/rsm_top_revb --record -D variant=revb`` then (53 minutes, the DRC check 3,171 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsm_top_revb (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+Frozen passes with 0 cells added, removed, resized or moved and 70 nets routed again (the 66 report nets and the 4 clock roots); routing, DRC and LVS pass, no pin is over the slew limit, the IR drop is the base's 1.32%, port skew 53.0 ps, power 188.0 mW. The project's checks on it, at three threads:
+
+.. code-block:: text
+
+   revision-b-final-ports   PASS   61 s   rec_ inputs +181.7 ps, outputs +30.2 ps; rpt_ inputs +104.2 ps, outputs +80.4 ps (685 ps)
+   scan-rsm_top-revb        PASS  181 s
+   flat-timing-slow-revb    PASS  202 s   setup +43.2 ps, hold +20.9 ps
+   flat-timing-fast-revb    FAIL  205 s   setup +359.9 ps, hold -0.9 ps
+   revision-b-latency       PASS    0 s   48 runs give the same digests, cycles and delays
+
+Flat timing reads the base's SDC for both revisions, so its setup at SS is the base's budget; it finds the same -0.9 ps at FF as sign-off.
+
+The hand-off views of both revisions were then built from these databases (``make handoff`` at three threads, 14 minutes, and ``make handoff REVISION=b`` with revision B's database, SDC and budgets, 15 minutes), each with exit status 0.
+
+What the resumed run decides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- All three levels give SIGNOFF PASS on databases built by ``make`` from committed files: the tile and the reporter from a clean checkout in the first session, the top with its repair ECO at 14 threads and its slew ECO at 12. ``make repair-top`` and ``make revb-top`` now run their ECOs at those counts (``REPAIR_THREADS``, ``SLEW_THREADS`` and revision B's 10), so that a rebuild on a machine with 14 cores or more repeats them. Every project check passes on the base.
+- An ECO on a routed database can route only its own nets, in its own session, around every other wire: the slew ECO's 22 nets and revision B's 66 routed to no marker in four or five iterations. Each first pass still visits the whole die (23 to 26 minutes at the top), and the router also routes the clocks' roots again, which moved the register master's hold paths by about 1.9 ps in revision B.
+- Revision B is open on hold at FF by 0.9 ps; the base has 1.0 ps of margin there.
