@@ -311,6 +311,6 @@ The list below was first written before any layout existed; what has run since i
 
 Still not run:
 
-- ``make signoff`` whole from a clean checkout.
+- ``make signoff`` whole from a clean checkout in one go: the third whole run (runs/signoff_run3.rst) started from a clean checkout and ran every step, but across two sessions on the same build folder, with three of the top's stages started by hand.
 - FF hold and the state loop's SS slack before and after hold repair on a routed, extracted tile database (finding R18 was measured on the tile's clock tree with placement parasitics).
 - The bench's ``+test=numbers`` run on a netlist: it is not among sign-off's runs and is started by hand.
