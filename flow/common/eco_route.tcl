@@ -124,7 +124,8 @@ proc eco_route_keeping_guides {block nets report} {
 proc eco_wire_signature {wire} {
   return [list [$wire length] [$wire count]]
 }
-proc eco_route_in_session {nets drc} {
+# Further arguments go to detailed_route.
+proc eco_route_in_session {nets drc args} {
   # the level's own iteration limit, else the router's default of 64
   set iterations 64
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
@@ -138,7 +139,7 @@ proc eco_route_in_session {nets drc} {
     }
   }
   file delete $drc
-  detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+  detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1 {*}$args
   set changed 0
   dict for {name signature} $kept {
     set wire [[[ord::get_db_block] findNet $name] getWire]

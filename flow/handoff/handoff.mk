@@ -1,6 +1,7 @@
 # Hand-off views of one revision (make handoff), from each level's final
 # database. Revision B names its own databases and budgets:
 #   make handoff REVISION=b HANDOFF_FINAL_rsm_top=... HANDOFF_SDC_rsm_top=... HANDOFF_BUDGETS=...
+# which make handoff-revb does with revision B's own.
 
 REVISION = base
 HANDOFF_ROOT = build/handoff
@@ -46,6 +47,14 @@ handoff: handoff-rsm_tile handoff-rsm_reporter handoff-rsm_top handoff-budgets
 	du -sh $(HANDOFF)/*
 
 handoff-rsm_top: handoff-rsm_tile handoff-rsm_reporter
+
+# revision B's views: its own top database, constraints and budgets; the
+# partitions are the base's
+.PHONY: handoff-revb
+handoff-revb:
+	$(MAKE) --no-print-directory handoff REVISION=b \
+	  HANDOFF_FINAL_rsm_top=$(BUILD)/rsm_top/results/asap7/rsm_top/$(REVB) \
+	  HANDOFF_SDC_rsm_top=constraints/rsm_top_revb.sdc HANDOFF_BUDGETS=$(BUILD)/rsm_top/budgets_revb
 
 handoff-rsm_tile handoff-rsm_reporter handoff-rsm_top: handoff-%:
 	@$(call handoff_need,$(HANDOFF_FINAL_$*)/6_final.odb $(HANDOFF_FINAL_$*)/6_final.gds $(HANDOFF_SDC_$*))

@@ -420,12 +420,14 @@ utl::info FLW 971 [format "%d cells added, %d moved, %d resized, %d spares conne
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
-# With ECO_REROUTE = touched, the nets above are routed here around the
-# base's wires, which stay, and the flow goes on from the routed database.
+# With ECO_REROUTE = touched, the nets above are routed by
+# flow/rsm_top/eco_revb_route.tcl in a session of its own, around every other
+# net's wire, which it holds, and the flow goes on from its routed database.
 # The second whole run routed every signal net again instead, and revision B
 # then missed hold by 5.4 ps at FF on a base path and had 37 slews on the
 # base's nets, none on a report net (runs/signoff_run2.rst).
-if {$::env(ECO_REROUTE) ne "all"} {
-  eco_route_in_session $nets $::env(REPORTS_DIR)/5_1_eco_revb_drc.rpt
-  write_db $::env(RESULTS_DIR)/5_2_route.odb
+set channel [open $::env(RESULTS_DIR)/5_1_eco_revb_nets.txt w]
+foreach net $nets {
+  puts $channel [$net getName]
 }
+close $channel

@@ -115,7 +115,9 @@ early-top: place-top
 # and stands as the variant's routed database. The report pins move to the notch edge, a spare
 # buffer is connected where a report port path misses the 685 ps budget by
 # ECO_REVB_SLACK_MARGIN on estimated wires, the changed nets are routed again
-# in the ECO's session around the base's wires, which stay, and the flow's
+# in a session of their own around the base's wires, which are held
+# (flow/rsm_top/eco_revb_route.tcl), their wires are encoded into the ECO's
+# database (flow/rsm_top/eco_revb_splice.tcl), and the flow's
 # fill, final report and GDS follow. The variant's stages read the revision B SDC.
 REVB = revb
 REVB_FROM = $(REPAIRED)
@@ -133,6 +135,10 @@ revb-top:
 	ECO_REVB_SLACK_MARGIN=$(ECO_REVB_SLACK_MARGIN) ECO_REROUTE=touched \
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_eco_revb
+	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_route
+	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_splice.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_splice
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) revb-spares-top
