@@ -8,7 +8,7 @@ Two revisions are delivered. The base revision follows the chip's current floorp
 Hand-off views
 --------------
 
-The views of a revision are built by ``make handoff`` from the final database of each level into ``build/handoff/REVISION`` and are not kept in the repository. ``REVISION`` is ``base`` by default. Each level's database is named by ``HANDOFF_FINAL_rsm_tile``, ``HANDOFF_FINAL_rsm_reporter`` or ``HANDOFF_FINAL_rsm_top``, a flow results folder that holds ``6_final.odb`` and ``6_final.gds``, and the partition budgets by ``HANDOFF_BUDGETS``. Budgets that are missing or older than the top's database are derived from it first (``make budgets-top`` with the variant that names the top's folder). Revision B is built with ``REVISION=b`` and its own reporter database, top database and budgets. The scripts are in ``flow/handoff``, and the openroad sessions run on two threads.
+The views of a revision are built by ``make handoff`` from the final database of each level into ``build/handoff/REVISION`` and are not kept in the repository. ``REVISION`` is ``base`` by default. Each level's database is named by ``HANDOFF_FINAL_rsm_tile``, ``HANDOFF_FINAL_rsm_reporter`` or ``HANDOFF_FINAL_rsm_top``, a flow results folder that holds ``6_final.odb`` and ``6_final.gds``, and the partition budgets by ``HANDOFF_BUDGETS``. Budgets that are missing or older than the top's database are derived from it first (``make budgets-top`` with the variant that names the top's folder). Revision B is built with ``REVISION=b`` and its own reporter database, top database and budgets; ``make handoff-revb`` names revision B's top database, constraints and budget folder, and ``make signoff`` builds both. The scripts are in ``flow/handoff``, and the openroad sessions run on two threads.
 
 Each level has a folder of its own, in which NAME stands for the level.
 

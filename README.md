@@ -58,7 +58,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's hold margin is 1.0 ps at FF on sign-off's slack check and in flat timing, on the channel stage's `reg_idle_out[1]` into the register master; a later change near those paths has no room.
 - The locked limits' `rec_` and `rpt_` port entries (500 and 560 ps) bind ahead of revision B's own 685 ps, so sign-off's sdc check does not judge revision B's budgets; its slack check and the project's port check time them at 685 ps.
 - The top's own registers spread over 118.8 ps at SS in flat timing; port skew passes, and no limit is set for the spread.
-- On this machine a whole `make signoff` at eight threads takes about nine hours, longer than a session: the release run has to be resumed across sessions, which make allows since each stage restarts from the last database that is up to date.
+- On this machine a whole `make signoff` takes longer than a session (about seven hours now that revision B routes in minutes): the release run has to be resumed across sessions, which make allows since each stage restarts from the last database that is up to date.
 - Release 1.0 is not named: its `make signoff` run from a clean checkout has not ended.
 
 ## Use
@@ -78,11 +78,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make BLOCK-eco-vt` | the slew ECO by threshold voltage on a final database, which also meets setup and then hold on register paths by the same kind of swaps; `make BLOCK-views` and `make repair-top` run it |
 | `make BLOCK-picture` | a picture of the routed level from its GDS |
 | `make means-top`, `make budgets-top` | the partitions' register means that the top's tree balances to, and the port budgets measured on the routed top |
-| `make handoff` | the hand-off views of every level (doc/integration.rst, Hand-off views) |
+| `make handoff`, `make handoff-revb` | the hand-off views of every level of the base and of revision B (doc/integration.rst, Hand-off views) |
 | `make place-top`, `make final-top`, `make repair-top` | the top on the partitions' views through placement, to GDS, and the repair ECO, the threshold-voltage ECO and the slew ECO that give its sign-off variant `repaired` |
-| `make revb-top`, `make check-revb-top`, `make check-revb-final-top` | revision B by ECO on the repaired base, its report nets routed again around the base's wires (its spares on report paths that still miss go to LVT, `make revb-spares-top`), and its port check at 685 ps on the placed base or its final database |
+| `make revb-top`, `make check-revb-top`, `make check-revb-final-top` | revision B by ECO on the repaired base, its report nets routed again in a session of their own with every other wire held (its spares on report paths that still miss go to LVT, `make revb-spares-top`), and its port check at 685 ps on the placed base or its final database |
 | `make check-revb-latency` | revision B adds no cycle: the port digests of every gate-level run of both revisions' sign-off compared |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and every project check |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, every project check and the hand-off views of both revisions |
 | `make BLOCK-checks`, `make BLOCK-check-floorplan` | the placed-design checks and the floorplan check |
 | `make check-four-state`, `make check-scan-BLOCK` (also `rsm_top`), `make check-slvt-BLOCK`, `make check-clock-BLOCK`, `make check-utilization-BLOCK`, `make check-channels-top`, `make check-flat-timing` | the project's own checks (runs/checks.rst) |
 | `signoff run signoff/BLOCK.toml -D variant=NAME` | sign-off of a flow variant's databases |
