@@ -2,8 +2,9 @@
 # global routing (flow/rsm_top/eco_revb.tcl): only the nets that the ECO
 # listed are routed, and every other routed signal net is held.
 #
-# A held net is special while the router works, so that the router reads its
-# wire as fixed shapes and never routes it. The router's writer then leaves
+# A held net is special while the router works, with its wire's shapes as
+# special wires, so that the router reads them as fixed shapes and never
+# routes the net. The router's writer then leaves
 # the special nets without wires, so this session's database is not kept:
 # the routed nets' wires are written as DEF, and
 # flow/rsm_top/eco_revb_splice.tcl encodes them into the ECO's database, whose
@@ -18,6 +19,7 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
 source [file join [file dirname [info script]] .. common def_wires.tcl]
+source [file join [file dirname [info script]] .. common hold_wires.tcl]
 
 set names [eco_listed_nets $::env(RESULTS_DIR)/5_1_eco_revb_nets.txt]
 set nets {}
@@ -33,16 +35,19 @@ foreach name $names {
 }
 
 # A held net's guides are dropped while it is special, since the router
-# rejects a guide of a net that it does not route.
+# rejects a guide of a net that it does not route, and its wire becomes
+# special wires (eco_hold_as_special_wires, flow/common/hold_wires.tcl).
 set held 0
+set shapes 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     $net clearGuides
     $net setSpecial
+    incr shapes [eco_hold_as_special_wires $net]
     incr held
   }
 }
-utl::info FLW 1030 "$held routed signal nets held, [llength $nets] nets to route"
+utl::info FLW 1030 "$held routed signal nets held as $shapes fixed shapes, [llength $nets] nets to route"
 
 # The router takes the access points that the ECO's session found and wrote
 # (pin_access, flow/common/eco_route.tcl). With pin access run again here, it
