@@ -650,5 +650,25 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run3.rst <signoff_run3.rst>`_
+   * - top revision B 4
+     - ``rsm_top``
+     - revision B with every other routed net held special while its 66 report nets route in a session of their own (variant ``revbh``, 10 threads, a85c04c); 0 markers in 71 s; sign-off's slack and frozen checks alone pass; the full sign-off later failed LVS with 44 shorts, since the held nets had no special wires and the router saw none of their shapes
+     - 0 (+21.0)
+     - 0
+     - +0.9
+     - --
+     - 0
+     - --
+     - `rsm_top_revb4.rst <rsm_top_revb4.rst>`_, `rsm_top_revb5.rst <rsm_top_revb5.rst>`_
+   * - held wires, gcd
+     - the flow's gcd example
+     - revision B's routing and splice sessions with 16 pins moved (``make check-held-wires``): no overlap with the held nets as special wires, 74 overlaps without them, the router reporting 0 markers in both
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - `rsm_top_revb5.rst <rsm_top_revb5.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -3,6 +3,8 @@ Top, revision B with the base's wires held
 
 Revision B's ECO (``make revb-top``) was taken again on the third whole run's repaired top after its slew ECO (runs/signoff_run3.rst), as variant ``revbh`` beside that run's ``revb``, on 2026-12-22 at ten threads. It differs from the third run's revision B only in how the report nets are routed.
 
+This variant's full sign-off later failed LVS with 44 shorts: the routing session had not given the held nets special wires, so the router saw none of their shapes (runs/rsm_top_revb5.rst). Its markers and the figures below are those of that variant, whose wiring is not sound.
+
 Why
 ---
 

@@ -44,6 +44,7 @@ start function signoff run signoff/rsm_top.toml --only lock,design,bench,coverag
 start synthesis make -j2 ci-synth-reporter ci-synth-top
 start tile_place make ci-tile NUM_CORES=6
 finish synthesis
+start held_wires make check-held-wires
 finish tile_place
 
 # early sign-off of every level; the tile's run, the longest, takes the cores
@@ -54,6 +55,7 @@ start early_top signoff run signoff/rsm_top.toml --early "$(make -s print-top-sy
 finish early_tile
 finish early_reporter
 finish early_top
+finish held_wires
 finish function
 
 [ ${#failures[@]} -eq 0 ] || echo "ci: failed steps: ${failures[*]}"

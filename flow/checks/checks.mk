@@ -79,3 +79,10 @@ check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 .PHONY: signoff
 signoff:
 	scripts/signoff_steps
+
+# revision B's routing and splice sessions on the flow's gcd example, with
+# its pins moved: no overlap with the other nets' wires when they are held
+# as special wires, and overlaps when they are not
+.PHONY: check-held-wires
+check-held-wires:
+	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_held_wires
