@@ -65,7 +65,7 @@ Open, each with its figure in `signoff/pending`:
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesizes the reporter and the top, places the tile through global placement with the floorplan check, and runs the early sign-off check on every level.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesizes the reporter and the top, places the tile through global placement with the floorplan check, runs the early sign-off check on every level, and runs revision B's routing and splice sessions on the flow's gcd example (`make check-held-wires`).
 
 | command | what it does |
 |---|---|
@@ -83,6 +83,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 | `make handoff`, `make handoff-revb` | the hand-off views of every level of the base and of revision B (doc/integration.rst, Hand-off views) |
 | `make place-top`, `make final-top`, `make repair-top` | the top on the partitions' views through placement, to GDS, and the repair ECO, the threshold-voltage ECO and the slew ECO that give its sign-off variant `repaired` |
 | `make revb-top`, `make check-revb-top`, `make check-revb-final-top` | revision B by ECO on the repaired base, its report nets routed again in a session of their own with every other wire held (its spares on report paths that still miss go to LVT, `make revb-spares-top`), and its port check at 685 ps on the placed base or its final database |
+| `make check-held-wires` | revision B's routing and splice sessions on the flow's gcd example with 16 pins moved: no overlap with the held wires, and overlaps when the held nets lack their special wires (runs/rsm_top_revb5.rst) |
 | `make check-revb-latency` | revision B adds no cycle: the port digests of every gate-level run of both revisions' sign-off compared |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, every project check and the hand-off views of both revisions |
 | `make BLOCK-checks`, `make BLOCK-check-floorplan` | the placed-design checks and the floorplan check |
@@ -101,6 +102,7 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | tb/ | the top-level testbench |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated test inputs |
+| tests/held_wires/ | the sessions of the held-wire test on the flow's gcd example |
 | constraints/ | SDC for each level, both modes |
 | flow/ | the Tcl flow library and each level's settings |
 | signoff/, designs/ | sign-off configurations, locked limits and pending items |
