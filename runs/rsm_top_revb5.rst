@@ -47,7 +47,34 @@ The overlap check reads only wires: it does not look at cell pins or spacing, wh
 
 ``FLW-1048`` (a held via whose box, placed at its point, does not cover the shape that the iterator gave) was seen to fail once, on a copy of ``hold_wires.tcl`` that moves each via 4 database units east: ``[ERROR FLW-1048] _000_: via VIA12 at 3433 3285 does not cover its shape``.
 
-Not yet run
------------
+On the design: the fourth whole run
+-----------------------------------
 
-The fixed routing session has not yet been run on the design: the machine was replaced with an empty build folder, and the top has to be built again before revision B can be taken on it. Until then revision B's LVS stays open with the 44 shorts above (``signoff/pending``).
+``make signoff`` was started at 11:20 UTC on 2026-12-22 from a clean checkout of 1a6f722 with build/ empty, on a new machine (15 cores, AMD EPYC, about 2.5 times faster than the third run's); its checkout was moved to ec6bcad at 11:27, before any stage had read a file that the move changed (only revision B's routing session and the new ``flow/common/hold_wires.tcl``). Every step passed but revision B's sign-off. The partitions and the base top repeat the third run's figures: reporter SIGNOFF PASS (setup +229.8 ps, hold +12.6 ps), tile SIGNOFF PASS, top SIGNOFF PASS with 29 checks (setup +43.2 ps at SS, hold +1.0 ps at FF); flat timing at SS setup +43.2 ps, hold +19.4 ps, at FF setup +364.4 ps, hold +1.0 ps.
+
+Revision B's routing session (10 threads):
+
+.. code-block:: text
+
+   [INFO FLW-1030] 10602 routed signal nets held as 268605 fixed shapes, 66 nets to route
+   [INFO DRT-0199]   Number of violations = 145.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-1022] detailed routing of 66 nets ends with no marker
+   [INFO FLW-1046] each encoded wire reads back as the routing session wrote it
+   [INFO FLW-0971] 0 cells added, 0 moved, 0 resized, 0 spares connected; 0 of 10262 own cells (0.00%) against the base
+   [INFO FLW-0926] after    report ports, worst max slack 64.1 ps
+
+The router now sees the held wires (145 markers in its first pass, where the unheld session reported none). ``signoff run signoff/rsm_top_revb.toml -D variant=revb`` (34 minutes):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 315 s
+           fail rules/Corner_Spacing/M4: 1 in build/signoff/rsm_top_revb/routing/violations.txt: net1198 and rpt_data[56] at 190.741 217.764 um
+   PASS  lvs          7 of 7 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 2089 s
+   SIGNOFF FAIL rsm_top_revb (not signed off): 29 passed; failed: routing
+   figures: setup_slack_ns=0.020986 hold_slack_ns=0.000855 eco_cells_pct=0
+
+LVS passes: the 44 shorts are gone. One corner-spacing marker on M4 remains, between a held net and a report net, which the router did not report; the likely cause is that the router does not judge corner spacing against a fixed special-wire shape, and it has not been examined yet. Flat timing on revision B passes (SS setup +43.2 ps, hold +23.4 ps; FF setup +364.9 ps, hold +0.9 ps), as do its scan shift through 12 chains, its port check at 685 ps, its latency check and the hand-off views of both revisions. Revision B is not signed off: the row ``rsm_top_revb:routing`` in ``signoff/pending`` holds the marker.

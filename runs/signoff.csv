@@ -74,11 +74,11 @@ rsm_top_revb,die_area_um2,174289
 rsm_top_revb,eco_cells_pct,0
 rsm_top_revb,excepted_endpoints,388
 rsm_top_revb,exceptions,10
-rsm_top_revb,hold_slack_ns,-0.000866
+rsm_top_revb,hold_slack_ns,0.000855
 rsm_top_revb,max_delays_ns,1.25
 rsm_top_revb,period_ns,1.25
-rsm_top_revb,power_mw,188.019
-rsm_top_revb,setup_slack_ns,0.02201
+rsm_top_revb,power_mw,188.02
+rsm_top_revb,setup_slack_ns,0.020986
 rsm_top_revb,synth_cells,6976
 rsm_top_revb,timed_endpoints,8568
-rsm_top_revb,wire_length_um,232889
+rsm_top_revb,wire_length_um,232863

@@ -38,7 +38,7 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 `rsm_tile`, `rsm_reporter` and `rsm_top` are signed off: `signoff run signoff/NAME.toml` gives SIGNOFF PASS on the third whole run's databases, the top's with `-D variant=repaired`, and every project check passes on them (scan shift through all 12 chains, SLVT share, clocks, channels, utilization, and flat timing at both corners and in the shift mode). The run could not go through in one session on this machine, which runs the flow about 1.8 times slower than the one of the second run: it was resumed across two sessions on the same build folder, and three of the top's stages were run by hand at more threads than the default (runs/signoff_run3.rst). One `make signoff` from a clean checkout with every step in one go has not been run on the signed-off commit.
 
-Revision B is taken by ECO on the signed-off base (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell is added, moved or resized and no spare connected, the clock network is unchanged, and only the 66 report nets are routed again. In the third run's revision B the router, routing them in the ECO's session, also routed again the roots of the clocks, and hold missed by 0.9 ps at FF (SIGNOFF OPEN, 29 checks passed). Revision B's report nets are now routed in a session of their own in which every other routed net is held, and their wires are then encoded into the ECO's database from that session's DEF (`flow/rsm_top/eco_revb_route.tcl`, `eco_revb_splice.tcl`). The first version of that session (a85c04c) routed the 66 nets in a minute with no marker, and sign-off's slack and frozen checks alone passed on it (hold +0.9 ps at FF, runs/rsm_top_revb4.rst), but its full sign-off failed LVS with 44 shorts: the held nets were special without special wires, and the router reads only a special net's special wires, so it saw none of their shapes and routed the report nets across them (runs/rsm_top_revb5.rst). The session now gives each held net the shapes of its wire as special wires (`flow/common/hold_wires.tcl`). On the flow's gcd example with 16 pins moved, this leaves no overlap where the old session left 74 (`make check-held-wires`, part of `make ci`); it has not yet been run on the design.
+Revision B is taken by ECO on the signed-off base (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell is added, moved or resized and no spare connected, the clock network is unchanged, and only the 66 report nets are routed again. In the third run's revision B the router, routing them in the ECO's session, also routed again the roots of the clocks, and hold missed by 0.9 ps at FF (SIGNOFF OPEN, 29 checks passed). Revision B's report nets are now routed in a session of their own in which every other routed net is held, and their wires are then encoded into the ECO's database from that session's DEF (`flow/rsm_top/eco_revb_route.tcl`, `eco_revb_splice.tcl`). The first version of that session (a85c04c) routed the 66 nets in a minute with no marker, and sign-off's slack and frozen checks alone passed on it (hold +0.9 ps at FF, runs/rsm_top_revb4.rst), but its full sign-off failed LVS with 44 shorts: the held nets were special without special wires, and the router reads only a special net's special wires, so it saw none of their shapes and routed the report nets across them (runs/rsm_top_revb5.rst). The session now gives each held net the shapes of its wire as special wires (`flow/common/hold_wires.tcl`). On the flow's gcd example with 16 pins moved, this leaves no overlap where the old session left 74 (`make check-held-wires`, part of `make ci`); In the fourth whole run (make signoff from a clean checkout on a new machine, 2026-12-22, runs/rsm_top_revb5.rst) revision B's LVS and DRC pass with it, but its sign-off fails on one M4 corner-spacing marker between a held net and `rpt_data[56]` that the router did not report (SIGNOFF FAIL, 29 passed); that run's base levels repeat the third run's figures and sign off.
 
 The hand-off views of both revisions were built from the third run's final databases after its sign-off (`make handoff`, doc/integration.rst, Hand-off views).
 
@@ -55,11 +55,11 @@ Closed in the rounds before (runs/signoff_run2.rst, runs/signoff_run3.rst): the 
 
 Open, each with its figure in `signoff/pending`:
 
-- Revision B is not signed off. The third run's revision B is SIGNOFF OPEN on hold (-0.9 ps at FF, the router also rerouted the clocks' roots); the held-wire variant failed LVS with 44 shorts, and its fix has been run only on the gcd example (runs/rsm_top_revb5.rst). The row `rsm_top_revb:lvs` in `signoff/pending` holds it.
+- Revision B is not signed off. The third run's revision B is SIGNOFF OPEN on hold (-0.9 ps at FF, the router also rerouted the clocks' roots); with the held wires fixed (no LVS short, DRC passes) its sign-off fails on one M4 corner-spacing marker between net1198 and `rpt_data[56]` in the fourth whole run (runs/rsm_top_revb5.rst). The row `rsm_top_revb:routing` in `signoff/pending` holds it.
 - The top's hold margin is 1.0 ps at FF on sign-off's slack check and in flat timing, on the channel stage's `reg_idle_out[1]` into the register master; a later change near those paths has no room.
 - The locked limits' `rec_` and `rpt_` port entries (500 and 560 ps) bind ahead of revision B's own 685 ps, so sign-off's sdc check does not judge revision B's budgets; its slack check and the project's port check time them at 685 ps.
 - The top's own registers spread over 118.8 ps at SS in flat timing; port skew passes, and no limit is set for the spread.
-- The machine was replaced before 2026-12-22 11:18 UTC with an empty build folder, so no database of the third run is left; the flow is being built again from this checkout.
+- The machine was replaced before 2026-12-22 11:18 UTC with an empty build folder; the fourth whole run rebuilt every level from a clean checkout in about 3 hours on the new machine (runs/rsm_top_revb5.rst). Its figures are not yet in the table above, which still gives the third run's.
 - On this machine a whole `make signoff` takes longer than a session (about seven hours now that revision B routes in minutes): the release run has to be resumed across sessions, which make allows since each stage restarts from the last database that is up to date.
 - Release 1.0 is not named: its `make signoff` run from a clean checkout has not ended.
 
