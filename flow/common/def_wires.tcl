@@ -126,3 +126,19 @@ proc eco_listed_nets {file} {
   }
   return $names
 }
+
+# the names of the held nets that revision B's routing check put on the list
+# to route again (flow/rsm_top/eco_revb_check.tcl), one a line; no file or an
+# empty one is an empty list
+proc eco_extra_net_names {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text eq ""} {
+    return {}
+  }
+  return [split $text "\n"]
+}

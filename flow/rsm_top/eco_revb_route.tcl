@@ -34,6 +34,19 @@ foreach name $names {
   lappend nets $net
 }
 
+# Held nets that revision B's routing check put on the list
+# (flow/rsm_top/eco_revb_check.tcl): each loses its wire and keeps its
+# guides, and is routed with the listed nets.
+set extras [eco_extra_net_names $::env(RESULTS_DIR)/5_2_eco_revb_extra.txt]
+foreach name $extras {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} {
+    utl::error FLW 1068 "net $name to route again is not a routed signal net with guides"
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend nets $net
+}
+
 # A held net's guides are dropped while it is special, since the router
 # rejects a guide of a net that it does not route, and its wire becomes
 # special wires (eco_hold_as_special_wires, flow/common/hold_wires.tcl).
@@ -47,7 +60,7 @@ foreach net [$block getNets] {
     incr held
   }
 }
-utl::info FLW 1030 "$held routed signal nets held as $shapes fixed shapes, [llength $nets] nets to route"
+utl::info FLW 1030 "$held routed signal nets held as $shapes fixed shapes, [llength $nets] nets to route ([llength $extras] of them held nets routed again)"
 
 # The router takes the access points that the ECO's session found and wrote
 # (pin_access, flow/common/eco_route.tcl). With pin access run again here, it

@@ -11,6 +11,17 @@ source [file join [file dirname [info script]] .. common def_wires.tcl]
 set listed [eco_listed_nets $::env(RESULTS_DIR)/5_1_eco_revb_nets.txt]
 
 set routes [def_net_routes $::env(RESULTS_DIR)/5_2_eco_revb_route.def]
+
+# held nets that the routing check sent to the routing session again
+# (flow/rsm_top/eco_revb_check.tcl) take that session's wire in place of their own
+set extras [eco_extra_net_names $::env(RESULTS_DIR)/5_2_eco_revb_extra.txt]
+foreach name $extras {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $routes $name]} {
+    utl::error FLW 1069 "net $name to route again has no wire here or no routing in the routing session's DEF"
+  }
+  odb::dbWire_destroy [$net getWire]
+}
 set spliced {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
@@ -31,7 +42,7 @@ foreach name $listed {
     utl::error FLW 1043 "listed net $name was not given a wire"
   }
 }
-utl::info FLW 1044 "[llength $spliced] wires encoded from the routing session, [llength $listed] of them the ECO's nets"
+utl::info FLW 1044 "[llength $spliced] wires encoded from the routing session, [llength $listed] of them the ECO's nets, [llength $extras] held nets routed again"
 
 set check $::env(RESULTS_DIR)/5_2_eco_revb_splice.def
 write_def $check

@@ -117,7 +117,9 @@ early-top: place-top
 # ECO_REVB_SLACK_MARGIN on estimated wires, the changed nets are routed again
 # in a session of their own around the base's wires, which are held
 # (flow/rsm_top/eco_revb_route.tcl), their wires are encoded into the ECO's
-# database (flow/rsm_top/eco_revb_splice.tcl), and the flow's
+# database (flow/rsm_top/eco_revb_splice.tcl), the router's checker reads the
+# result and sends a held net with a marker against a routed net to the next
+# of at most three rounds (flow/rsm_top/eco_revb_check.tcl), and the flow's
 # fill, final report and GDS follow. The variant's stages read the revision B SDC.
 REVB = revb
 REVB_FROM = $(REPAIRED)
@@ -135,10 +137,18 @@ revb-top:
 	ECO_REVB_SLACK_MARGIN=$(ECO_REVB_SLACK_MARGIN) ECO_REROUTE=touched \
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb.tcl RUN_LOG_NAME_STEM=5_1_eco_revb
-	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_route
-	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_splice.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_splice
+	rm -f $(addprefix $(RSM_TOP_RESULTS)/,5_2_eco_revb_extra.txt 5_2_eco_revb_check.txt)
+	for round in 1 2 3; do \
+	  $(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_route_$$round && \
+	  $(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_splice.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_splice_$$round && \
+	  ECO_REVB_ROUND=$$round $(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/rsm_top/eco_revb_check.tcl RUN_LOG_NAME_STEM=5_2_eco_revb_check_$$round || exit 1; \
+	  test "$$(tail -n 1 $(RSM_TOP_RESULTS)/5_2_eco_revb_check.txt)" = again || break; \
+	done; \
+	test "$$(tail -n 1 $(RSM_TOP_RESULTS)/5_2_eco_revb_check.txt)" = done || \
+	  { echo "revision B's routing check still adds held nets after 3 rounds"; exit 1; }
 	$(call orfs,rsm_top) SDC_FILE=$(RSM_REVB_SDC) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) revb-spares-top
