@@ -670,5 +670,25 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `rsm_top_revb5.rst <rsm_top_revb5.rst>`_
+   * - whole run 4
+     - all three levels
+     - fourth whole sign-off run (``make signoff`` from a clean checkout of 1a6f722, moved to ec6bcad before any stage read a changed file; new machine): the partitions and the base top SIGNOFF PASS with the third run's figures; revision B with the held wires as special wires: LVS and DRC pass, SIGNOFF FAIL on one M4 corner-spacing marker (net1198 and ``rpt_data[56]``)
+     - 0 (+43.2 top, +21.0 revision B)
+     - 0
+     - +1.0 top, +0.9 revision B
+     - --
+     - 0 (router), 1 (sign-off, revision B)
+     - --
+     - `rsm_top_revb5.rst <rsm_top_revb5.rst>`_
+   * - revision B routing check, gcd
+     - the flow's gcd example
+     - revision B's routing check after the splice (``make check-held-wires``): with the test's first pin placement 3 markers with a held net found and listed; with pins clear of the others none on a routed net; a second round routes two held nets again with no marker and no overlap
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - `rsm_top_revb6.rst <rsm_top_revb6.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.
