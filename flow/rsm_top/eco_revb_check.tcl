@@ -119,7 +119,9 @@ set left 0
 set other 0
 foreach marker $markers {
   set names {}
-  foreach source [dict get $marker srcs] {
+  # split on blanks, not as a Tcl list: a name such as tile_rdata\[14\]
+  # keeps its backslashes, as the database has them
+  foreach source [split [dict get $marker srcs] " "] {
     if {[regexp {^net:(.+)$} $source -> name]} {
       lappend names $name
     }
@@ -132,6 +134,9 @@ foreach marker $markers {
       continue
     }
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 1063 "marker names net $name, which is not in the database"
     }
