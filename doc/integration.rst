@@ -76,7 +76,7 @@ Chip integration must provide what the block was closed against.
    * - host DMA block
      - the northeast quarter given above, which holds no cell, wire or strap of the block. The chip must take the L from the top's database or clear the abstract's obstructions over the quarter before it places the host DMA block there, and it routes nothing over the L itself.
 
-The target was last run on the final databases of the third whole sign-off run (*Third whole sign-off run*, section Resumed), after its sign-off: the base from the top's variant ``repaired`` (after the slew ECO, commit c04200a), the default of ``HANDOFF_FINAL_rsm_top``, which derived the budgets from the top's final database and built the views in 14 minutes at three threads with exit status 0, and revision B from its variant ``revb`` with ``REVISION=b``, its own constraints (``HANDOFF_SDC_rsm_top=constraints/rsm_top_revb.sdc``) and budgets (``HANDOFF_BUDGETS=build/flow/rsm_top/budgets_revb``), which derived its budgets from its database and built its views in 15 minutes, with exit status 0. The timing models are written from the extracted wires' SPEF; those built before the fifth run had no wire delay (runs/rsm_top_route5.rst). The base's views describe a layout that gives SIGNOFF PASS at every level; revision B's describe one with the misses listed in the README.
+The target was last run in the fifth whole sign-off run (*Fifth whole sign-off run*): the base as a step of ``make signoff`` on the top's variant ``repaired``, the default of ``HANDOFF_FINAL_rsm_top`` (9 minutes, exit status 0), and revision B by ``make handoff-revb`` by hand on the same build folder after its ECO (11 minutes, exit status 0), from its variant ``revb`` with its own constraints (``constraints/rsm_top_revb.sdc``) and budgets derived from its database. The timing models are written from the extracted wires' SPEF. Both revisions' views describe layouts that give SIGNOFF PASS at every level.
 
 Pins
 ----

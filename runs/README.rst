@@ -690,5 +690,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `rsm_top_revb6.rst <rsm_top_revb6.rst>`_
+   * - whole run 5
+     - all three levels
+     - fifth whole sign-off run (``make signoff`` from a clean checkout of 2672d73, moved to 72d92ae before any top stage; third machine): the partitions and the base top SIGNOFF PASS with the same figures; revision B's stage stopped in the new routing check (name parsing), and after its fix revision B's stages and checks ran by hand: two routing rounds (net1198 routed again), SIGNOFF PASS with 30 checks, every project check passes
+     - 0 (+43.2 top, +21.0 revision B)
+     - 0
+     - +1.0 top, +0.9 revision B
+     - --
+     - 0
+     - --
+     - `signoff_run5.rst <signoff_run5.rst>`_, `rsm_top_revb6.rst <rsm_top_revb6.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -35,7 +35,7 @@ The project's own checks cover the targets that sign-off does not measure: the S
      - every gate-level run of sign-off's gatesim step gives the same port digests, cycle count and record delay on the base's and revision B's final netlists
    * - held wires
      - ``check-held-wires``
-     - revision B's routing and splice sessions on the flow's gcd example, 16 pins moved: no shape of a routed net overlaps another net's wire or power wire with the held nets as special wires, and the same sessions without their special wires show overlaps (runs/rsm_top_revb5.rst); a test of the flow's scripts, run in ``make ci``
+     - revision B's routing and splice sessions on the flow's gcd example, 16 pins moved: no shape of a routed net overlaps another net's wire or power wire with the held nets as special wires, and the same sessions without their special wires show overlaps (runs/rsm_top_revb5.rst); revision B's routing check then finds no marker on a routed net, and a second round that routes two held nets again splices them with no overlap (runs/rsm_top_revb6.rst); a test of the flow's scripts, run in ``make ci``
 
 CHECKED names the database of the first six (``CHECKED=6_final`` for the final one), and CLOCKED that of the clock report, which reads the flow's ``6_final.spef`` once it is final and otherwise estimates the wires from the placement. The runs so far:
 

@@ -34,4 +34,6 @@ On the flow's gcd example (``make check-held-wires``, about three minutes at two
 On the design
 -------------
 
-Not run on the design when this record was written: the fifth whole run, started from a clean checkout of 2672d73 and moved to the commit of this check before any of the top's stages began, reaches revision B after the top's repair ECO.
+In the fifth whole run (runs/signoff_run5.rst), at adf646d, the check's first round found 40 markers in the report nets' area, one of them with a held net: ``Corner Spacing: net:rpt_data[56] net:net1198, M4 at 190.729 217.752 um``, the marker of the fourth run's sign-off, 12 nm off in x and y. There the two nets' M4 shapes are via landings, net1198's ending at (190.691, 217.763) um and rpt_data[56]'s beginning at (190.753, 217.771) um, both routed wires in the spliced database; why the router did not judge that pair in the routing session, where net1198's landing was a fixed shape and rpt_data[56]'s its own, was not found. The second round routed net1198 with the 66 report nets (179, 2, 1 and 0 markers) and the check then found no marker on a routed net. The other markers name one net each, at the partitions' edges and in the base's own wiring; sign-off's routing check, which leaves out the checker's false markers at its tiles' edges, found no marker on revision B.
+
+At 72d92ae the check stopped on the first run with ``FLW-1063``: it split the markers' sources as a Tcl list, which dropped the backslashes of ``tile_rdata\[14\]``. adf646d splits them on blanks; the gcd example has no such name, so ``make check-held-wires`` could not show it.

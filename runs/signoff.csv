@@ -81,4 +81,4 @@ rsm_top_revb,power_mw,188.02
 rsm_top_revb,setup_slack_ns,0.020986
 rsm_top_revb,synth_cells,6976
 rsm_top_revb,timed_endpoints,8568
-rsm_top_revb,wire_length_um,232863
+rsm_top_revb,wire_length_um,232866
