@@ -118,6 +118,20 @@ Revision B's sign-off
 
 Its figures in runs/signoff.csv are those of the fourth run but for the wire length, 232,866 um where it was 232,863 (net1198 routed again). ``make check-revb-latency`` then passed: ``check_revb_latency: PASS, 48 runs give the same digests, cycles and delays``.
 
+Release bars
+------------
+
+At c83953d, on the same databases, ``signoff run signoff/NAME.toml --release`` (each into its own ``--out``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults          (-D variant=repaired)
+   SIGNOFF PASS rsm_top_revb: 31 passed; not applicable: antenna, rebuilt, faults            (-D variant=revb)
+   SIGNOFF PASS rsm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rsm_reporter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With ``--release`` the record check also compares each level's figures with runs/signoff.csv, which is why each level counts one check more.
+
 What this run decides
 ---------------------
 

@@ -38,7 +38,7 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 ## Status
 
-Signed off: `rsm_tile`, `rsm_reporter` and both revisions of `rsm_top` give SIGNOFF PASS on the fifth run's databases (revision B with `signoff/rsm_top_revb.toml -D variant=revb`, 30 checks passed), and every project check passes on them: scan shift through all 12 chains, SLVT share, clocks, channels, utilization, flat timing at both corners and in the shift mode, revision B's port check at 685 ps, its latency check and its cell count. The hand-off views of both revisions were built in that run (`make handoff`, `make handoff-revb`, doc/integration.rst, Hand-off views).
+Signed off: `rsm_tile`, `rsm_reporter` and both revisions of `rsm_top` give SIGNOFF PASS on the fifth run's databases (revision B with `signoff/rsm_top_revb.toml -D variant=revb`, 30 checks passed), `signoff run --release` gives SIGNOFF PASS on each of the four at c83953d (runs/signoff_run5.rst, Release bars), and every project check passes on them: scan shift through all 12 chains, SLVT share, clocks, channels, utilization, flat timing at both corners and in the shift mode, revision B's port check at 685 ps, its latency check and its cell count. The hand-off views of both revisions were built in that run (`make handoff`, `make handoff-revb`, doc/integration.rst, Hand-off views).
 
 Revision B is taken by ECO on the signed-off base (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell is added, moved or resized and no spare connected, and the clock network is unchanged. Its report nets are routed in a session of their own in which every other routed net is held as fixed special wires (`flow/rsm_top/eco_revb_route.tcl`, `flow/common/hold_wires.tcl`), and their wires are encoded into the ECO's database from that session's DEF (`eco_revb_splice.tcl`). The router's checker then reads the spliced database, where the held wires are ordinary wires again, and a held net with a marker against a report net is routed again with them in a next round (`eco_revb_check.tcl`): in the fifth run the first round left one M4 corner-spacing marker between `rpt_data[56]` and `net1198`, the marker that failed the fourth run's sign-off, and the second round, with `net1198` routed again, left none (runs/rsm_top_revb6.rst). The earlier steps: the third run's revision B rerouted the clocks' roots and missed hold by 0.9 ps at FF; the held-wire session without special wires gave 44 LVS shorts (runs/rsm_top_revb5.rst).
 
