@@ -76,7 +76,7 @@ Chip integration must provide what the block was closed against.
    * - host DMA block
      - the northeast quarter given above, which holds no cell, wire or strap of the block. The chip must take the L from the top's database or clear the abstract's obstructions over the quarter before it places the host DMA block there, and it routes nothing over the L itself.
 
-The target was last run in the fifth whole sign-off run (*Fifth whole sign-off run*): the base as a step of ``make signoff`` on the top's variant ``repaired``, the default of ``HANDOFF_FINAL_rsm_top`` (9 minutes, exit status 0), and revision B by ``make handoff-revb`` by hand on the same build folder after its ECO (11 minutes, exit status 0), from its variant ``revb`` with its own constraints (``constraints/rsm_top_revb.sdc``) and budgets derived from its database. The timing models are written from the extracted wires' SPEF. Both revisions' views describe layouts that give SIGNOFF PASS at every level.
+The target was last run in the sixth whole sign-off run (*Sixth whole sign-off run*), both revisions as steps of one ``make signoff`` from a clean checkout: the base by ``make handoff`` on the top's variant ``repaired``, the default of ``HANDOFF_FINAL_rsm_top`` (7 minutes, exit status 0), and revision B by ``make handoff-revb`` after its ECO (11 minutes, exit status 0), from its variant ``revb`` with its own constraints (``constraints/rsm_top_revb.sdc``) and budgets derived from its database. The timing models are written from the extracted wires' SPEF. Both revisions' views describe layouts that give SIGNOFF PASS at every level.
 
 Pins
 ----

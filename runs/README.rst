@@ -700,5 +700,15 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run5.rst <signoff_run5.rst>`_, `rsm_top_revb6.rst <rsm_top_revb6.rst>`_
+   * - whole run 6
+     - all three levels
+     - sixth whole sign-off run, of the release commit (``make signoff`` from a clean checkout of c83953d, one invocation, 3 hours 20 minutes): every step passed; every level of both revisions SIGNOFF PASS with the fifth run's figures to the last digit, revision B's same two routing rounds, every project check and both revisions' hand-off views
+     - 0 (+43.2 top, +21.0 revision B)
+     - 0
+     - +1.0 top, +0.9 revision B
+     - --
+     - 0
+     - --
+     - `signoff_run6.rst <signoff_run6.rst>`_
 
 A WNS of 0 with a figure in brackets means that no endpoint fails and gives the worst slack.

@@ -328,7 +328,7 @@ The floorplan step of the top (its ``plan.tcl``) already stops when the channel 
 Sign-off run
 ------------
 
-``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS at the same time (``rsm_tile-final``, ``rsm_reporter-final``), writes their views and signs each off, builds the top through its ``final-top`` and ``repair-top`` targets, and then runs the top's sign-off beside revision B's ECO and sign-off, each level with its own folder under ``build/signoff/``. The project's checks run as soon as their databases exist: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, the revision B port check on the top's final database, and, once revision B is built and signed off, its port check, scan chains, flat timing and latency check (``check-revb-latency``, which reads both revisions' gatesim logs). The hand-off views of the base (``make handoff``) and of revision B (``make handoff-revb``) are built in lanes of their own, each once its top database exists. A step waits for the steps whose outputs it reads. One whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time, in the order the steps ended, closes the run. The parallel order was run with stand-ins for ``make`` and ``signoff``, once with every step passing and once with the reporter's views failing, which left the reporter's sign-off, the top and every check on them not run. It ran once for real from a clean checkout of commit f1e326e (*Whole sign-off run*): both partitions' sign-off steps failed on sign-off's record check alone, which left the top's two sign-off steps and the latency check not run, and those were run by hand on the run's databases. Each level's sign-off now runs with ``--record``, so that a rebuilt level is compared with its own run's figures. In the second run (*Second whole sign-off run*) both partitions gave SIGNOFF PASS and their steps were still counted as failed, since the script compared the whole verdict line, which goes on with the level's name and counts, with the words ``SIGNOFF PASS``; their verdict files were set by hand, and the script now takes a line that starts with ``SIGNOFF PASS``. The revision B latency check now needs the two top sign-offs only to have run, since it reads their gate-level logs whatever their verdicts.
+``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS at the same time (``rsm_tile-final``, ``rsm_reporter-final``), writes their views and signs each off, builds the top through its ``final-top`` and ``repair-top`` targets, and then runs the top's sign-off beside revision B's ECO and sign-off, each level with its own folder under ``build/signoff/``. The project's checks run as soon as their databases exist: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, the revision B port check on the top's final database, and, once revision B is built and signed off, its port check, scan chains, flat timing and latency check (``check-revb-latency``, which reads both revisions' gatesim logs). The hand-off views of the base (``make handoff``) and of revision B (``make handoff-revb``) are built in lanes of their own, each once its top database exists. A step waits for the steps whose outputs it reads. One whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time, in the order the steps ended, closes the run. The parallel order was run with stand-ins for ``make`` and ``signoff``, once with every step passing and once with the reporter's views failing, which left the reporter's sign-off, the top and every check on them not run. It ran once for real from a clean checkout of commit f1e326e (*Whole sign-off run*): both partitions' sign-off steps failed on sign-off's record check alone, which left the top's two sign-off steps and the latency check not run, and those were run by hand on the run's databases. Each level's sign-off now runs with ``--record``, so that a rebuilt level is compared with its own run's figures. In the second run (*Second whole sign-off run*) both partitions gave SIGNOFF PASS and their steps were still counted as failed, since the script compared the whole verdict line, which goes on with the level's name and counts, with the words ``SIGNOFF PASS``; their verdict files were set by hand, and the script now takes a line that starts with ``SIGNOFF PASS``. The revision B latency check now needs the two top sign-offs only to have run, since it reads their gate-level logs whatever their verdicts. The sixth run (*Sixth whole sign-off run*), from a clean checkout of the release commit, passed every step in one invocation.
 
 Failures
 --------

@@ -2,11 +2,11 @@
 
 SANTOOR-RSM is a regular-expression set-match reporter for a query offload chip. Records arrive on a 64-bit AXI4-Stream and are handed whole, round robin, to four identical match tiles. Each tile steps two DFA lanes in lockstep on one byte per cycle, and every state that a lane enters reports the pattern IDs listed for it. A reporter drops the IDs already reported for the same record and sends each record's distinct IDs on a 64-bit valid/ready report stream. Rule tables are loaded over 32-bit AXI4-Lite. The block is built in ASAP7 at 800 MHz in three levels: the top `rsm_top`, the hardened tile `rsm_tile` (placed four times) and the hardened reporter `rsm_reporter`, with 44 SRAMs in all.
 
-![top level, merged GDS of the repaired top; the third and fifth whole sign-off runs give this picture byte for byte](runs/signoff_run3.png)
+![top level, merged GDS of the repaired top; the third, fifth and sixth whole sign-off runs give this picture byte for byte](runs/signoff_run3.png)
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this paragraph, whose parent is e9c4b68, tagged `release-1.0`. Every figure below comes from the fifth `make signoff` run (runs/signoff_run5.rst, 2026-12-22, 17:56 to 21:50 UTC on a machine of 15 cores). It started from a clean checkout of 2672d73 with build/ empty and was moved to 72d92ae before any of the top's stages began; the files that a stage reads differ between 72d92ae and the release commit only in revision B's routing check, whose name parsing was fixed after the run stopped on it (adf646d), and in `signoff/pending`, whose last row on revision B was removed once its sign-off had nothing left under it (e9c4b68). The partitions and the base top come from that one run. Revision B's stages and checks were then run by hand on the same build folder with the commands that `make signoff` gives them, at adf646d, and revision B's sign-off at e9c4b68. So no single `make signoff` invocation has gone through on the release commit; what each figure rests on is in runs/signoff_run5.rst. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
+Release 1.0 is c83953d, tagged `release-1.0`. Every figure below comes from the sixth `make signoff` run (runs/signoff_run6.rst), which built and signed off every level of both revisions in one invocation from a clean checkout of that commit with build/ empty, on 2026-12-22 from 23:08 UTC to 02:28 UTC the next day, on a machine of 15 cores, with every step passed: each level's sign-off, every project check and both revisions' hand-off views. Its figures repeat those of the fifth run (runs/signoff_run5.rst) to the last digit. Every timing figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
 
 ## Targets and results
 
@@ -38,13 +38,17 @@ The clock figures of the partitions come from `make check-clock-BLOCK CLOCKED=6_
 
 ## Status
 
-Signed off: `rsm_tile`, `rsm_reporter` and both revisions of `rsm_top` give SIGNOFF PASS on the fifth run's databases (revision B with `signoff/rsm_top_revb.toml -D variant=revb`, 30 checks passed), `signoff run --release` gives SIGNOFF PASS on each of the four at c83953d (runs/signoff_run5.rst, Release bars), and every project check passes on them: scan shift through all 12 chains, SLVT share, clocks, channels, utilization, flat timing at both corners and in the shift mode, revision B's port check at 685 ps, its latency check and its cell count. The hand-off views of both revisions were built in that run (`make handoff`, `make handoff-revb`, doc/integration.rst, Hand-off views).
+Signed off: `rsm_tile`, `rsm_reporter` and both revisions of `rsm_top` give SIGNOFF PASS in the sixth run, the one `make signoff` of the release commit (revision B with `signoff/rsm_top_revb.toml -D variant=revb`, 30 checks passed), `signoff run --release` gives SIGNOFF PASS on each of the four on that run's databases (runs/signoff_run6.rst, Release bars), and every project check passes on them: scan shift through all 12 chains, SLVT share, clocks, channels, utilization, flat timing at both corners and in the shift mode, revision B's port check at 685 ps, its latency check and its cell count. The hand-off views of both revisions were built as steps of that run (`make handoff`, `make handoff-revb`, doc/integration.rst, Hand-off views).
 
-Revision B is taken by ECO on the signed-off base (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell is added, moved or resized and no spare connected, and the clock network is unchanged. Its report nets are routed in a session of their own in which every other routed net is held as fixed special wires (`flow/rsm_top/eco_revb_route.tcl`, `flow/common/hold_wires.tcl`), and their wires are encoded into the ECO's database from that session's DEF (`eco_revb_splice.tcl`). The router's checker then reads the spliced database, where the held wires are ordinary wires again, and a held net with a marker against a report net is routed again with them in a next round (`eco_revb_check.tcl`): in the fifth run the first round left one M4 corner-spacing marker between `rpt_data[56]` and `net1198`, the marker that failed the fourth run's sign-off, and the second round, with `net1198` routed again, left none (runs/rsm_top_revb6.rst). The earlier steps: the third run's revision B rerouted the clocks' roots and missed hold by 0.9 ps at FF; the held-wire session without special wires gave 44 LVS shorts (runs/rsm_top_revb5.rst).
+Revision B is taken by ECO on the signed-off base (`make revb-top`): its 66 `rpt_` pins stand on the notch edge, no cell is added, moved or resized and no spare connected, and the clock network is unchanged. Its report nets are routed in a session of their own in which every other routed net is held as fixed special wires (`flow/rsm_top/eco_revb_route.tcl`, `flow/common/hold_wires.tcl`), and their wires are encoded into the ECO's database from that session's DEF (`eco_revb_splice.tcl`). The router's checker then reads the spliced database, where the held wires are ordinary wires again, and a held net with a marker against a report net is routed again with them in a next round (`eco_revb_check.tcl`): in the fifth and sixth runs the first round left one M4 corner-spacing marker between `rpt_data[56]` and `net1198`, the marker that failed the fourth run's sign-off, and the second round, with `net1198` routed again, left none (runs/rsm_top_revb6.rst). The earlier steps: the third run's revision B rerouted the clocks' roots and missed hold by 0.9 ps at FF; the held-wire session without special wires gave 44 LVS shorts (runs/rsm_top_revb5.rst).
 
 RTL: the RTL was frozen at commit 5d9c7c0. Two changes have been made since, each with its reason and with the tests run again (doc/verification.rst): the reset synchronizers hold their outputs released in shift, so that no reset pin reaches an output port there, and the reporter's register files have their clocks gated by their enables (runs/rsm_reporter_power.rst).
 
-Closed in this round (runs/rsm_top_revb6.rst, runs/signoff_run5.rst):
+Closed in this round (runs/signoff_run6.rst):
+
+- One `make signoff` from a clean checkout of the release commit built and signed off every level of both revisions, with every project check and both revisions' hand-off views, in 3 hours 20 minutes, and repeated the fifth run's figures.
+
+Closed in the round before (runs/rsm_top_revb6.rst, runs/signoff_run5.rst):
 
 - Revision B's routing: the routing check after the splice finds what the router, with the held wires fixed, does not judge, and routes the held net again; `make check-held-wires` (part of `make ci`) now runs the check on the flow's gcd example and a second round that routes two held nets again.
 - Revision B signs off, and its pending row `rsm_top_revb:routing` is removed.
@@ -52,7 +56,6 @@ Closed in this round (runs/rsm_top_revb6.rst, runs/signoff_run5.rst):
 
 Open, each with its figure:
 
-- No single `make signoff` invocation has gone through on the release commit: in the fifth run revision B's steps were run by hand after the routing check's fix (runs/signoff_run5.rst). The base's part of the run took 3 hours 10 minutes on this machine, and revision B's stages and sign-off about 70 minutes more.
 - The top's hold margin is 1.0 ps at FF on sign-off's slack check and in flat timing (0.9 ps on revision B in flat timing), on the channel stage's `reg_idle_out[1]` into the register master; a later change near those paths has no room.
 - The locked limits' `rec_` and `rpt_` port entries (500 and 560 ps) bind ahead of revision B's own 685 ps, so sign-off's sdc check does not judge revision B's budgets; its slack check and the project's port check time them at 685 ps (`signoff/pending`, `revb_port_budgets`).
 - The top's own registers spread over 118.8 ps at SS in flat timing; port skew passes, and no limit is set for the spread (`signoff/pending`, `clock_skew`).
