@@ -1,5 +1,6 @@
 # The flow reads this file with scan_en free, so that shift paths get hold
-# repair. Sign-off sets SIGNOFF_MODE and holds scan_en by case analysis.
+# repair. Sign-off sets SIGNOFF_MODE: func holds scan_en at 0 by case
+# analysis, and shift times it as an input with the shift budget.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -17,11 +18,11 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# scan_en selects the mode for sign-off only
+# scan_en is held at 0 in func. In shift it is free, an input like the
+# others with the shift budget, so that its paths to every scan flop's SE pin
+# and every clock gate's test enable are timed, and the gates pass the clock
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # on-chip variation

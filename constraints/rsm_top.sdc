@@ -2,7 +2,8 @@
 
 # mode
 # the flow reads this file without a mode and leaves scan_en and scan_mode free,
-# so that shift paths also get hold repair; sign-off names func or shift
+# so that shift paths also get hold repair; sign-off names func or shift, and
+# the hand-off timing models are written in model
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -41,13 +42,23 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -hold 10 [get_clocks {core_clk cfg_clk}]
 
 # test mode pins
-# func holds both at 0 and shift at 1, as the specification's modes state
+# func holds both at 0, as the specification's func mode states.
+# shift holds scan_mode at 1 and leaves scan_en free, so that scan_en is timed
+# as an input with the shift budget at every scan flop's SE pin and every clock
+# gate's test enable, and the gates pass the clock to their registers. The
+# tester holds both reset pins released through shift and the turns of
+# scan_en (Integration notes, Test), so that the synchronizers' test bypass
+# keeps the internal resets released in this mode.
+# model, for the hand-off timing models, holds scan_mode at 0 only, so that the
+# models carry scan_en's arcs beside the functional ones
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+} elseif {$mode eq "model"} {
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # on-chip variation
@@ -93,6 +104,10 @@ set cfg_scan_out [get_ports {scan_out[1]}]
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max 2500 [concat $rec_in $rpt_in $scan_in]
   set_input_delay {*}$core_outside -min 0 [concat $rec_in $rpt_in $scan_in]
+  # scan_en also reaches the SE pins of chain 1, on cfg_clk, and is timed
+  # against that clock there (see the clock crossings below)
+  set_input_delay {*}$cfg_outside -max 2500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
   set_output_delay {*}$core_outside -max 2500 [concat $rec_out $rpt_out $scan_out]
   set_output_delay {*}$core_outside -min 0 [concat $rec_out $rpt_out $scan_out]
   set_input_delay {*}$cfg_outside -max 2500 [concat $axil_in $cfg_scan_in]
@@ -128,10 +143,12 @@ if {$mode eq "shift"} {
 }
 
 # scan enable in the flow's own mode
-# scan_en is held by case analysis in func and runs at 10 ns in shift, so no
-# sign-off mode times its setup in one 1,250 ps cycle; the flow leaves it free
-# for hold repair and drops its setup check, so that repair does not chase its
-# fanout to every scan flop of both clocks and to the partitions' pins
+# scan_en is held by case analysis in func and timed at 10 ns in shift, where
+# sign-off checks its setup at SS and hold at FF. The flow's mode has the
+# functional clocks, so it leaves scan_en free for hold repair and drops its
+# setup check, which no sign-off mode makes in one 1,250 ps cycle: repair
+# would otherwise chase its fanout to every scan flop of both clocks and to
+# the partitions' pins
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -145,10 +162,20 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # same reason in the direction back to the configuration side
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# In shift, scan_en is one tester pin timed against each clock whose registers
+# it reaches, with the shift budget on each. Its arrival against one clock at
+# the other clock's registers is that same pin, not a crossing, and is timed
+# there by the arrival against their own clock
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks core_clk] -through [get_nets scan_en] -to [get_clocks cfg_clk]
+  set_false_path -from [get_clocks cfg_clk] -through [get_nets scan_en] -to [get_clocks core_clk]
+}
 
 # resets
 # both resets assert asynchronously and are released through their own synchronizers,
-# so the pins are bounded like a crossing and carry no hold check
+# so the pins are bounded like a crossing and carry no hold check. Where a
+# synchronizer's output is used as data, one flop samples it (Design plan,
+# Resets), so that its assertion is resolved there
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

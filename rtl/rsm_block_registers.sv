@@ -18,6 +18,7 @@ module rsm_block_registers (
   input  logic        discarding,
   input  logic [3:0]  tile_up,
   input  logic        reporter_up,
+  input  logic        report_stall,
   input  logic [31:0] records
 );
 
@@ -65,7 +66,9 @@ module rsm_block_registers (
             if (reg_we) begin
               reg_err <= 1'b1;
             end else begin
-              reg_rdata <= {23'd0, reporter_up, tile_up, 2'd0, discarding, running};
+              // bit 2 REPORT_STALL: a report word offered and not taken in
+              // the serving cycle (Interface, Block registers)
+              reg_rdata <= {23'd0, reporter_up, tile_up, 1'b0, report_stall, discarding, running};
             end
           end
           RECORDS: begin

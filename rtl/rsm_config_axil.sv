@@ -45,6 +45,7 @@ module rsm_config_axil (
   localparam logic [1:0] SLVERR = 2'b10;
 
   state_t     state;
+  logic       core_down;
   logic       acknowledge_sync;
   logic       core_up;
   logic       core_seen_down;
@@ -73,12 +74,22 @@ module rsm_config_axil (
     .data_out(core_up)
   );
 
+  // core reset, registered once
+  // cfg_core_reset_n falls with core_rst_n at any moment of a cfg_clk cycle.
+  // This flop alone samples it, so that every decision below and the ready
+  // pins see the same value: a transfer is either refused at the pins and
+  // dropped, or taken and answered from WAIT_CORE. The ready pins fall at the
+  // first or second rising edge of cfg_clk after the assertion.
+  always_ff @(posedge cfg_clk) begin
+    core_down <= ~cfg_core_reset_n;
+  end
+
   // core readiness
-  // cleared by the core reset at once and set again only after the
+  // cleared while the core reset is seen and set again only after the
   // reset-done flag has been seen low and then high, because the flag
   // arrives here later than the reset itself
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_core_reset_n) begin
+    if (core_down) begin
       core_seen_down <= 1'b0;
       core_ready <= 1'b0;
     end else begin
@@ -134,11 +145,13 @@ module rsm_config_axil (
           end
         end
 
-        // the ready pins are also gated by the core reset, which can fall
-        // after the ready flop has risen. the access counts only when the
-        // pins were high, otherwise the master still offers it
+        // the ready pins are also gated by core_down, which can rise after
+        // the ready flop has risen. the access counts only when the pins
+        // were high, otherwise the master still offers it. a transfer taken
+        // while core_down is low goes on to WAIT_CORE, which answers SLVERR
+        // once core_ready has fallen, or the core's answer if it came first
         TAKE_WRITE: begin
-          if (!cfg_core_reset_n) begin
+          if (core_down) begin
             state <= IDLE;
           end else if (axil_wstrb != 4'hF) begin
             state <= RESPOND;
@@ -150,7 +163,7 @@ module rsm_config_axil (
         end
 
         TAKE_READ: begin
-          if (!cfg_core_reset_n) begin
+          if (core_down) begin
             state <= IDLE;
           end else begin
             state <= WAIT_CORE;
@@ -223,9 +236,12 @@ module rsm_config_axil (
   end
 
   // pins
-  assign axil_awready = write_ready & cfg_reset_n & cfg_core_reset_n;
-  assign axil_wready = write_ready & cfg_reset_n & cfg_core_reset_n;
-  assign axil_arready = read_ready & cfg_reset_n & cfg_core_reset_n;
+  // the configuration reset resets this whole block with the port, so its
+  // gate at the pins only holds them low at once; the interface lets the
+  // dropped transaction's access stand or not (Interface, Resets)
+  assign axil_awready = write_ready & cfg_reset_n & ~core_down;
+  assign axil_wready = write_ready & cfg_reset_n & ~core_down;
+  assign axil_arready = read_ready & cfg_reset_n & ~core_down;
   assign axil_bvalid = write_valid & cfg_reset_n;
   assign axil_rvalid = read_valid & cfg_reset_n;
 

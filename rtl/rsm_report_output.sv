@@ -11,6 +11,9 @@ module rsm_report_output (
   output logic        word_up,
   input  logic        reporter_up,
 
+  // STATUS.REPORT_STALL: a word offered and not taken in this cycle
+  output logic        report_stall,
+
   // report stream pins
   output logic        rpt_valid,
   input  logic        rpt_ready,
@@ -98,6 +101,9 @@ module rsm_report_output (
   assign shift = fill & ~queue_empty;
   assign push = in_valid & ~(fill & queue_empty);
   assign taken = offered & rpt_ready;
+  // offered is low whenever the output reset holds rpt_valid low, so this is
+  // rpt_valid high and rpt_ready low
+  assign report_stall = offered & ~rpt_ready;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin

@@ -47,14 +47,20 @@ module rsm_reset_control (
   );
 
   // partition resets
-  // tile 0's copy takes one more flop in the channel stage. the reporter's
-  // trails tile 0's by four cycles, so that a list word sent by a tile just
-  // before its own reset still reaches the reporter inside its reset
+  // core_reset_n falls with core_rst_n at any moment of a core_clk cycle.
+  // partition_reset_n alone samples it, so that every partition's reset
+  // starts from the same edge and their order below holds at the assertion
+  // as well as at the release. tile 0's copy takes one more flop in the
+  // channel stage. the reporter's trails tile 0's by four cycles, so that a
+  // list word sent by a tile just before its own reset still reaches the
+  // reporter inside its reset
+  logic       partition_reset_n;
   logic [5:0] reporter_delay_n;
 
   always_ff @(posedge core_clk) begin
-    tile_reset_n <= {4{core_reset_n}};
-    reporter_delay_n <= {reporter_delay_n[4:0], core_reset_n};
+    partition_reset_n <= core_reset_n;
+    tile_reset_n <= {4{partition_reset_n}};
+    reporter_delay_n <= {reporter_delay_n[4:0], partition_reset_n};
   end
 
   assign reporter_reset_n = reporter_delay_n[5];

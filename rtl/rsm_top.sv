@@ -221,6 +221,8 @@ module rsm_top (
     .block_err        (block_err)
   );
 
+  logic report_stall;
+
   rsm_block_registers u_block_registers (
     .core_clk    (core_clk),
     .core_reset_n(core_reset_n),
@@ -237,6 +239,7 @@ module rsm_top (
     .discarding  (discarding),
     .tile_up     (tile_up),
     .reporter_up (reporter_up),
+    .report_stall(report_stall),
     .records     (records)
   );
 
@@ -256,6 +259,7 @@ module rsm_top (
     .word_credit  (word_credit),
     .word_up      (word_up),
     .reporter_up  (reporter_up),
+    .report_stall (report_stall),
     .rpt_valid    (rpt_valid),
     .rpt_ready    (rpt_ready),
     .rpt_data     (rpt_data)

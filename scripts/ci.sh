@@ -45,7 +45,6 @@ start synthesis make -j2 ci-synth-reporter ci-synth-top
 start tile_place make ci-tile NUM_CORES=6
 finish synthesis
 start held_wires make check-held-wires
-start function_eco1 bash -c "make eco1-sources && signoff run signoff/rsm_top_eco1.toml --only lock,design,bench -j 3 --out $out/function_eco1"
 finish tile_place
 
 # early sign-off of every level; the tile's run, the longest, takes the cores
@@ -58,7 +57,6 @@ finish early_reporter
 finish early_top
 finish held_wires
 finish function
-finish function_eco1
 
 [ ${#failures[@]} -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $SECONDS s in all"

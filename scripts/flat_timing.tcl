@@ -112,18 +112,20 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, which would leave every lane register untimed in the shift
-# mode. There scan_en is held at the scan flops' own pins instead.
-# The port itself is then no longer held, so its paths through the clock
-# gates' test enables (scan_en into axil_wready, -4712.9 ps against the
-# crossing bound) and the reset ports' paths through the synchronizers'
-# shift bypass (cfg_rst_n into axil_wready, -1530.7 ps) would be timed. Sign-off's
-# shift mode holds scan_en at 1, which makes both constant, so neither is timed.
-if {$::env(FLAT_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_false_path -from [get_ports {scan_en core_rst_n cfg_rst_n}]
+# Every register and memory clock pin must see a clock edge. OpenSTA passes
+# no edge through a clock gate whose enable or test enable is held at 1, so a
+# mode that held scan_en at 1 would leave the registers behind the gates
+# untimed; the SDC's shift mode leaves scan_en free. A pin without a clock
+# fails the check.
+set unclocked_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked_pins [get_full_name $pin]
+  }
+}
+puts "flat_timing: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked_pins] without a clock"
+if {[llength $unclocked_pins] > 0} {
+  fail "[llength $unclocked_pins] register clock pins get no clock edge, first [lindex $unclocked_pins 0]"
 }
 
 # Annotation. A driver whose output has no load (a spare cell, a dummy load

@@ -1,4 +1,6 @@
-# The SDC is read in func mode and without its driving cell, which
+# The SDC is read in its model mode (func's clocks and case analysis with
+# scan_en free, so that the model carries scan_en's arcs) and without its
+# driving cell, which
 # write_timing_model would count into every arc. Each corner gets a session of
 # its own, since with several corners loaded every model takes the slow
 # clock-to-output.

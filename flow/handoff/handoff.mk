@@ -77,11 +77,12 @@ handoff-rsm_tile handoff-rsm_reporter handoff-rsm_top: handoff-%:
 	  > $(HANDOFF_LOGS)/$*.libraries
 	@$(call handoff_need,$$(sed -n 's/^[A-Z]*_LIB_FILES: //p' $(HANDOFF_LOGS)/$*.libraries))
 
-# parasitics and timing model, one corner a session
+# parasitics and timing model, one corner a session. The model mode is func
+# with scan_en free, so that the models carry its arcs (constraints/rsm_top.sdc)
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF)/$* HANDOFF_ODB=$(HANDOFF)/$*/$*.odb \
 	  HANDOFF_LIB_FILES="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" $(HANDOFF_LOGS)/$*.libraries)" \
-	  HANDOFF_SDC=$(HANDOFF_SDC_$*) SIGNOFF_MODE=func VIEWS_WITHOUT_DRIVER=1 \
+	  HANDOFF_SDC=$(HANDOFF_SDC_$*) SIGNOFF_MODE=model VIEWS_WITHOUT_DRIVER=1 \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/$*_$$corner.log \
 	    flow/handoff/corner.tcl || exit 1; \

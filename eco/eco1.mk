@@ -1,7 +1,9 @@
-# Release 1.1's change, STATUS bit 2 REPORT_STALL (doc/interface.rst, STATUS
-# bit 2 in the ECO revisions), taken in metal on both revisions of the
-# signed-off top (doc/plan.rst, Metal-only ECO). The frozen RTL and bench stay
-# as they are: make applies the change's patches to copies in build/eco1.
+# Release 1.1's change, STATUS bit 2 REPORT_STALL, taken in metal on both
+# revisions of the release 1.0 top. The RTL and bench now carry the change
+# (its patches in eco/ are applied there), and the top is laid out with it, so
+# the root Makefile no longer includes this file. It runs as it stands, with
+# the scripts that it names, at commit f32e17b, where it was
+# flow/rsm_top/eco1.mk.
 ECO1_SOURCES = build/eco1
 ECO1_RTL_PATCH = eco/status_stall_rtl.patch
 ECO1_TB_PATCH = eco/status_stall_tb.patch
