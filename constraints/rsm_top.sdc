@@ -167,8 +167,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # the other clock's registers is that same pin, not a crossing, and is timed
 # there by the arrival against their own clock
 if {$mode eq "shift"} {
-  set_false_path -from [get_clocks core_clk] -through [get_nets scan_en] -to [get_clocks cfg_clk]
-  set_false_path -from [get_clocks cfg_clk] -through [get_nets scan_en] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+  set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # resets
