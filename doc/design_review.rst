@@ -57,7 +57,7 @@ First review
    * - R7
      - A table read is in flight when ``cfg_rst_n`` pulses. If the core side is reset as well while the target still answers, the stale acknowledge completes the first access after the reset with old data, and each later access takes its predecessor's answer.
      - serious
-     - The core side is reset only by the core reset and runs every register bus access to its end. The configuration side raises a request only once its synchronized acknowledge is low. A transaction caught by a core reset is answered SLVERR from a synchronized flag, and the AXI4-Lite slave takes an access only when its ready pins were high, so an access offered as a core reset falls stays with the master and is served after the reset.
+     - The core side is reset only by the core reset and runs every register bus access to its end. The configuration side raises a request only once its synchronized acknowledge is low. A transaction caught by a core reset is answered SLVERR from a synchronized flag, or OKAY when the core answered it before the reset. The AXI4-Lite slave takes an access only when its ready pins were high, so an access offered as a core reset falls is either answered SLVERR or stays with the master and is served after the reset.
      - ``test=core_reset``, ``test=cfg_reset``
      - both pass
    * - R8
@@ -111,7 +111,7 @@ First review
    * - R16
      - A table write completes in the core just as a core reset starts, and the host receives SLVERR for a write that took effect.
      - minor
-     - The specification states that such a write may or may not have taken effect, and the testbench accepts either.
+     - The specification states that a write answered SLVERR may or may not have taken effect, and the testbench accepts either. It also states that a write answered OKAY took effect.
      - ``test=core_reset``
      - passes
    * - R17
@@ -167,10 +167,10 @@ The plan, revised for the first review, was reviewed again in the same way. Four
      - ``test=align``
      - passes
 
-Review of release 1.1's change
-------------------------------
+Review of the STATUS bit 2 change
+---------------------------------
 
-The plan of release 1.1's change (``STATUS`` bit 2, ``REPORT_STALL``, taken in metal, *Design plan*, section Release 1.1) had one review round of its own before the change was made. Four cases held, and their fixes are part of the change.
+The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal layers alone, with the base's spare cells (*Design plan*, section Release 1.1), had one review round of its own before the change was made. Four cases held. E2 to E4 apply only to that metal-only form, which is kept outside the build because the bit is part of the RTL of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The plan of release 1.1's change (``STATUS`` bit 2, ``REPORT_STALL``, taken in m
    * - E1
      - The read crosses into ``core_clk`` through a synchronizer, so software cannot know the cycle in which the block registers sample the bit. A bit defined on one core cycle, with ``rpt_ready`` toggling, reads either value, and no test can tell a correct design from a wrong one.
      - moderate
-     - The interface defines the bit over the read's window, from the ``cfg_clk`` edge that accepts the address to the one at which ``axil_rvalid`` rises: 1 when a word is offered and not taken in every core cycle of the window, 0 when in none, and either value otherwise (*Interface*, section STATUS bit 2 in the ECO revisions).
+     - The interface defines the bit over the read's window, from the ``cfg_clk`` edge that accepts the address to the one at which ``axil_rvalid`` rises: 1 when a word is offered and not taken in every core cycle of the window, 0 when in none, and either value otherwise (*Interface*, section STATUS bit 2).
      - ``test=status_stall``, which classifies every read by what the ports did over its window
      - passes on the patched RTL and on both ECO revisions' netlists; fails on release 1.0 and on six of eight hand-made faults of the bit; the two that sample it one and four cycles late pass, as the interface allows
    * - E2

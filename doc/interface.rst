@@ -56,7 +56,7 @@ A record is the sequence of beats up to and including one with ``rec_tlast`` hig
 
 Records are numbered from 0 after a core reset in the order in which their first beats are accepted. Numbers wrap at 2^32. Each record is scanned whole by one of the four tiles, chosen in round-robin order, with a tile skipped while its record buffer has fewer than 17 free beats. The report words of a record carry the number of that tile in their tile field. Which tile takes a record depends on timing and is not part of this interface.
 
-``rec_tready`` is low while the core is in reset and while the distributor is disabled (``CTRL.DIST_EN`` at 0). The distributor is disabled after a core reset. When ``DIST_EN`` is cleared, the distributor accepts the rest of the record that it has started and then stops at the record boundary. The source must restart at a record boundary before the distributor is enabled after a core reset. A source that cannot do so can set ``CTRL.ALIGN`` together with ``DIST_EN``: the distributor then accepts and discards beats up to and including the next beat with ``rec_tlast`` high, and numbers the records after it from 0.
+``rec_tready`` is low while the core is in reset and while the distributor is disabled (``CTRL.DIST_EN`` at 0). The distributor is disabled after a core reset. When ``DIST_EN`` is cleared, the distributor accepts the rest of the record that it has started and then stops at the record boundary. The source must restart at a record boundary before the distributor is enabled after a core reset. A source that cannot do so can set ``CTRL.ALIGN`` together with ``DIST_EN``. The distributor then accepts and discards beats up to and including the next beat with ``rec_tlast`` high, and numbers the records after it from 0. Clearing ``DIST_EN`` ends a discard, and clearing ``ALIGN`` alone does not. A discard restarts the numbering at 0 even without a core reset, so software first waits for the end words of the records already taken.
 
 Scanning
 --------
@@ -65,7 +65,7 @@ Each tile steps ``LANES`` DFA lanes (2 in this build) in lockstep on the same by
 
 1. The lane starts in state 0 at the record's first byte.
 2. For each byte *b* in order, the lane maps *b* to a class ``c = CLASS[b]`` (5 bits) and enters the state ``s' = NEXT[s][c]`` (8 bits).
-3. Every state that the lane enters after a byte reports the pattern IDs listed for it: ``COUNT[s']`` IDs, read from the ID list starting at list word ``FIRST[s']``, four IDs a word, valid slots only. State 0 at the start is entered by no byte and reports nothing.
+3. Every state that the lane enters after a byte reports the pattern IDs listed for it: ``COUNT[s']`` IDs, read from the ID list starting at list word ``FIRST[s']`` and wrapping from word 255 to word 0, four IDs a word, valid slots only. State 0 at the start is entered by no byte and reports nothing.
 
 The report stream carries, for each record, every distinct ID that any enabled lane reported, once, in the order in which the IDs were first met. The order of first meeting is by byte, then by lane number, then by list order within the state's list. A lane takes part in a record when its enable bit was 1 at the record's first byte. Changing ``LANE_EN`` in the middle of a record takes effect at the next record. A lane that does not take part reports nothing for that record.
 
@@ -121,11 +121,13 @@ Throughput
 
 The block scans 3.2 GB/s (four bytes per ``core_clk`` cycle) while all of these hold:
 
-- records are 16 to 128 bytes long, in any mix;
+- records are 16 to 128 bytes long, in any mix, in beats that are full but for the last;
 - no state is entered with more than four IDs;
 - ``rpt_ready`` is high;
 - for each tile, the IDs sent from the tile to the reporter plus two words per record (start and end) average less than one per cycle, where a state's IDs are sent at most once per record and lane;
 - the match and end words of all four tiles together average less than one per cycle.
+
+Each average holds over every span of 32 cycles.
 
 A state entered with more than four IDs stalls its tile for one cycle for each list word after the first. When two lanes enter such states on one byte, their stalls add up. A state costs its stall only on its first entry in a record, because its IDs are sent only then. Two lanes that enter states with four or fewer IDs each on the same byte do not stall the tile. Rule sets and records outside these conditions are scanned correctly at a lower rate.
 
@@ -154,7 +156,9 @@ AXI4-Lite port
      - out, in, out, out
      - Read data and response. Read data is zero with SLVERR.
 
-The port serves one transaction at a time. A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high, and ``axil_awready`` and ``axil_wready`` rise together for one cycle. When a write and a read are both waiting, the write is served first. A new transaction is taken only after the response of the last one has been accepted. All ready outputs are low while either domain is in reset and until the core side has left reset, which the configuration side learns through a synchronizer. This takes up to about 30 ``cfg_clk`` cycles after the later of the two resets ends.
+The port serves one transaction at a time. A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high, and ``axil_awready`` and ``axil_wready`` rise together for one cycle. When a write and a read are both waiting, the write is served first. A new transaction is taken only after the response of the last one has been accepted.
+
+The ready outputs are low from the assertion of ``cfg_rst_n``, and from the second rising edge of ``cfg_clk`` after the assertion of ``core_rst_n`` at the latest. A transaction taken at the first or second of those edges is answered SLVERR. The ready outputs rise again once the core side has left reset, which the configuration side learns through a synchronizer. This takes at most 30 ``cfg_clk`` cycles after the later of the two resets ends.
 
 A write whose ``axil_wstrb`` is not ``4'b1111`` has no effect and answers SLVERR.
 
@@ -177,6 +181,8 @@ Address map
    * - all other addresses
      - unmapped: SLVERR, no effect, read data zero
 
+In every window, an offset that is not listed, and a write to a read-only register (``LANE_IDLE`` and all reporter registers included), answer SLVERR with no effect and read data zero.
+
 Block registers
 ~~~~~~~~~~~~~~~
 
@@ -192,26 +198,22 @@ Block registers
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``DIST_EN``, distributor enable. Bit 1 ``ALIGN``, discard up to the next record boundary when enabled. Other bits read 0.
+     - bit 0 ``DIST_EN``, distributor enable. Bit 1 ``ALIGN``, discard up to the next record boundary when enabled. ``ALIGN`` keeps its written value. It acts only in a write that sets ``DIST_EN`` while ``STATUS`` bit 0 reads 0, and is ignored otherwise. Other bits read 0.
    * - ``0x0004``
      - ``STATUS``
      - RO
      - --
-     - bit 0 distributor running. Bit 1 discarding for ``ALIGN``. Bit 2 reads 0 in release 1.0, and ``REPORT_STALL`` in the ECO revisions (below). Bits 7:4 tiles out of reset. Bit 8 reporter out of reset.
+     - bit 0 distributor running, which is 1 while ``DIST_EN`` is 1 and while a record is still being accepted after it was cleared. Bit 1 discarding for ``ALIGN``. Bit 2 ``REPORT_STALL`` (below). Bits 7:4 tiles out of reset. Bit 8 reporter out of reset. Other bits read 0.
    * - ``0x0008``
      - ``RECORDS``
      - RO
      - 0
      - Number that the next record will get.
 
-A write to a read-only register, or to an offset that is not listed, answers SLVERR and has no effect. A read of an unlisted offset answers SLVERR.
+STATUS bit 2
+^^^^^^^^^^^^
 
-STATUS bit 2 in the ECO revisions
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 1.0, in both revisions, reads ``STATUS`` bit 2 as 0. The ECO revisions of release 1.1 (``eco1`` on the base revision and ``revb_eco1`` on revision B, both made by a change in the metal layers, *Design plan*, section Release 1.1) give it a meaning. Every other bit, register and port behaves as in release 1.0.
-
-Bit 2 ``REPORT_STALL`` is read-only and shows that the report stream holds the block back. A report word is stalled in a ``core_clk`` cycle when ``rpt_valid`` is high and ``rpt_ready`` is low at that cycle's rising edge. The block registers sample the bit in one ``core_clk`` cycle while they serve the read. The read crosses into ``core_clk`` through a synchronizer, so software cannot know which cycle that is, and the bit is defined over the read's window. The window holds every ``core_clk`` rising edge from the ``cfg_clk`` edge at which the read address is accepted (``axil_arvalid`` and ``axil_arready`` high) to the ``cfg_clk`` edge at which ``axil_rvalid`` rises, both included.
+Bit 2 ``REPORT_STALL`` shows that the report stream holds the block back. A report word is stalled in a ``core_clk`` cycle when ``rpt_valid`` is high and ``rpt_ready`` is low at that cycle's rising edge. The block registers sample the bit in one ``core_clk`` cycle while they serve the read. The read crosses into ``core_clk`` through a synchronizer, so software cannot know which cycle that is, and the bit is defined over the read's window. The window holds every ``core_clk`` rising edge from the ``cfg_clk`` edge at which the read address is accepted (``axil_arvalid`` and ``axil_arready`` high) to the ``cfg_clk`` edge at which ``axil_rvalid`` rises, both included.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,7 @@ Bit 2 ``REPORT_STALL`` is read-only and shows that the report stream holds the b
 Reporter registers
 ~~~~~~~~~~~~~~~~~~
 
-All reporter registers are read-only, and counts wrap at 2^32.
+All reporter registers are read-only, and counts wrap at 2^32. A word is counted when the reporter passes it to the top's output stage, which holds up to 8 words not yet taken at ``rpt_``.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +334,7 @@ A write at ``0x80000`` + *offset* writes *offset* in all four tiles. A write to 
 Resets
 ------
 
-**Core reset.** All records in the block and all report words not yet taken are lost. ``rec_tready`` and ``rpt_valid`` are low from the assertion of ``core_rst_n`` until the block is out of reset. Record numbers restart at 0. ``CTRL``, ``LANE_EN`` and the reporter counts return to 0, so the distributor and every lane are disabled until software enables them again. The tables keep their contents. An AXI4-Lite transaction in progress when the core reset is asserted completes with SLVERR. A table write answered in this way may or may not have taken effect. The AXI4-Lite ready outputs stay low until every partition has left reset.
+**Core reset.** All records in the block and all report words not yet taken are lost. ``rec_tready`` and ``rpt_valid`` are low from the assertion of ``core_rst_n`` until the block is out of reset. The AXI4-Lite ready outputs are low from the second rising edge of ``cfg_clk`` after the assertion at the latest, and stay low until every partition has left reset. Record numbers restart at 0. ``CTRL``, ``LANE_EN`` and the reporter counts return to 0, so the distributor and every lane are disabled until software enables them again. The tables keep their contents. An AXI4-Lite transaction in progress when the core reset is asserted completes with SLVERR, or with OKAY when the core served it before the reset. An OKAY response rises within three ``cfg_clk`` cycles of the assertion, carries the access's read data, and means that a write took effect before the reset. A table write answered SLVERR may or may not have taken effect.
 
 **Configuration reset.** The AXI4-Lite port drops any transaction in progress, with no response, and its ready outputs are low until it is out of reset. A register access that had reached the core is completed there, and its effect stands, but its response is dropped. Records and reports are not affected. After the configuration side leaves reset, the first transaction is served normally, even when the core is still completing the dropped access.
 

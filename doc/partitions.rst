@@ -6,9 +6,9 @@ The block is built as the top ``rsm_top`` with two hardened partitions, ``rsm_ti
 Common rules
 ------------
 
-``core_rst_n`` of a partition is a synchronous, active-low reset driven by a flop in the top. The top derives it from its own synchronized core reset through one or more pipeline flops, so a partition enters and leaves reset no earlier than the top's own logic. The partition registers it at its pin before use.
+``core_rst_n`` of a partition is a synchronous, active-low reset driven by a flop in the top. The top derives it from its own synchronized core reset through one or more pipeline flops, so a partition enters and leaves reset no earlier than the top's own logic. The partition registers it at its pin before use. The reporter enters and leaves reset four cycles after tile 0 and five cycles after tiles 1 to 3.
 
-Every credit-based link has a sender that keeps a count of free entries at the receiver and a receiver that returns one credit pulse for each entry it frees. The receiver also drives an out-of-reset flag (``*_up``), low while it is in reset and high afterwards, sent on the same pipeline as its credits. After its own reset, the sender holds its count at zero and sends nothing until it has seen the flag low and then high, and only then sets the count to the receiver's full depth. Credits that arrive before that are ignored. Because every credit sent before a reset travels ahead of the flag's fall, a credit of the old epoch can never be added to the new count. A low counts only when it was sampled after the sender's own reset and cannot be left over from an earlier reset, so two resets closer together than the flag's round trip do not arm the count early. The report output stage, whose receiver leaves reset nine cycles after it, counts a low only from the eighth cycle after its reset.
+Every credit-based link has a sender that keeps a count of free entries at the receiver and a receiver that returns one credit pulse for each entry it frees. The receiver also drives an out-of-reset flag (``*_up``), low while it is in reset and high afterwards, sent on the same pipeline as its credits. After its own reset, the sender holds its count at zero and sends nothing until it has seen the flag low and then high, and only then sets the count to the receiver's full depth. Credits that arrive before that are ignored. Because every credit sent before a reset travels ahead of the flag's fall, a credit of the old epoch can never be added to the new count. A low counts only when it was sampled after the sender's own reset and cannot be left over from an earlier reset, so two resets closer together than the flag's round trip do not arm the count early. The report output stage, whose receiver leaves reset ten cycles after it, counts a low only from the eighth cycle after its reset.
 
 Record bus (top to tile)
 ------------------------
@@ -82,7 +82,7 @@ List words (tile to reporter)
      - end
      - record number in bits 31:0, bits 51:32 zero
 
-A tile sends, for each record, a start word ahead of the record's first list word (none for a record with no list word), the record's list words, and one end word. The tile's credit count starts at the queue depth, 128 words.
+A tile sends, for each record, a start word ahead of the record's first list word (none for a record with no list word), the record's list words, and one end word. A list word whose slots within the state's ``COUNT`` all have their valid bit at 0 is not sent. The tile's credit count starts at the queue depth, 128 words.
 
 Report words (reporter to top)
 ------------------------------

@@ -87,7 +87,7 @@ AXI4-Lite is served in the ``cfg_clk`` domain, one transaction at a time, in the
 
 Tables wider than 32 bits are assembled in a staging register in each tile and written when their last part arrives. Tables are accessed only while the lane is disabled and idle.
 
-The core side of the crossing is reset only by the core reset. It samples the request in each cycle. When the request falls while an access is served, it drops that access's response and raises no acknowledge for it. It still waits for the target's answer before it starts the next access, because only one access may be open on the register bus. After its own reset, the configuration side holds its request low for at least four ``cfg_clk`` cycles, which is long enough for the core side's synchronizer to see the fall, and raises a new request only once its synchronized acknowledge is low. An old access can then never complete a new one. A transaction caught by a core reset completes with SLVERR, taken from a synchronized core-in-reset flag.
+The core side of the crossing is reset only by the core reset. It samples the request in each cycle. When the request falls while an access is served, it drops that access's response and raises no acknowledge for it. It still waits for the target's answer before it starts the next access, because only one access may be open on the register bus. After its own reset, the configuration side holds its request low for at least four ``cfg_clk`` cycles, which is long enough for the core side's synchronizer to see the fall, and raises a new request only once its synchronized acknowledge is low. An old access can then never complete a new one. A transaction caught by a core reset completes with SLVERR once the core-in-reset flag has reached the configuration side, or with OKAY when the core's acknowledge arrived first (*Interface*, Resets).
 
 Memories
 --------
@@ -326,7 +326,7 @@ Clocks and resets
      - The AXI4-Lite port and the configuration side of the crossing.
    * - both, in shift mode
      - 100 MHz
-     - Scan shift, with ``scan_en`` and ``scan_mode`` at 1.
+     - Scan shift, with ``scan_mode`` at 1 and ``scan_en`` timed as an input.
 
 Both clock pins are on the west edge at the band, and the top's clock tree starts in the band. The top's tree drives the ``core_clk`` pin of each partition, and each partition has its own tree behind it. ``cfg_clk`` is used only in the top.
 
@@ -358,7 +358,30 @@ The signals that cross between the domains are listed below. Each uses a two-flo
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In scan mode (``scan_mode`` at 1) the resets come straight from the pins in capture and are held released in shift (``scan_en`` at 1). Because ASAP7's scan flop has no asynchronous reset, all registers other than the reset synchronizers have a synchronous reset or none. Data registers, the class maps and the record buffer have no reset.
 
-Each partition's ``core_rst_n`` comes from a flop in the top, fed from the top's synchronized core reset through one or more pipeline flops, so a partition enters and leaves reset no earlier than the top's own logic. The partition registers it at its pin. The AXI4-Lite ready outputs stay low until a reset-done flag, formed from every partition's out-of-reset flag, has crossed into the ``cfg_clk`` domain. What each reset does at the ports is specified in *Interface*, section Resets.
+Each partition's ``core_rst_n`` comes from a flop in the top, fed from the top's synchronized core reset through one or more pipeline flops, so a partition enters and leaves reset no earlier than the top's own logic. The partition registers it at its pin.
+
+A synchronized reset is released on a clock edge but asserted at any moment of the cycle, so flops that take it as data can resolve its assertion on different sides of one edge. Within the domain that it resets this lasts one cycle, because every flop there sees the reset at the next edge. Where the disagreement would outlast the edge, one flop samples the reset and the logic takes it from that flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - used as data by
+     - effect of a split assertion
+   * - core reset in the ``cfg_clk`` domain
+     - ``core_down`` alone, which gates the AXI4-Lite ready outputs and steers the configuration side
+     - none. Without the flop, the transaction state and the request could split, which stops the port until a configuration reset, and the host and the port could disagree on a transfer.
+   * - core reset in the ``core_clk`` domain
+     - ``partition_reset_n`` alone, which feeds the partitions' reset flops
+     - none. Without the flop, one partition could enter reset a cycle before another.
+   * - core reset in the ``core_clk`` domain
+     - the top's own registers, as a synchronous reset, and the gates of ``rec_tready`` and ``rpt_valid``
+     - one cycle. A beat or report word at that edge is lost with the rest of the block's contents, as *Interface* states for the core reset.
+   * - configuration reset
+     - the configuration side's registers and the gates of the AXI4-Lite outputs
+     - one cycle. The transaction in progress is dropped whichever way the edge resolves, as *Interface* states for the configuration reset.
+
+The AXI4-Lite ready outputs therefore fall by the second rising edge of ``cfg_clk`` after the core reset is asserted, and a transfer taken at one of those two edges is answered by the configuration side, which is not in reset. The AXI4-Lite ready outputs stay low until a reset-done flag, formed from every partition's out-of-reset flag, has crossed into the ``cfg_clk`` domain. What each reset does at the ports is specified in *Interface*, section Resets.
 
 Timing
 ------
@@ -430,7 +453,7 @@ The top's route is timed on the real path with the partitions' timing models, an
 Test
 ----
 
-Scan shift runs at 100 MHz. Each partition has two chains and the top has one chain per clock domain, twelve in all. The scan ports are declared in the RTL with their outputs tied low, and the flops are swapped to scan flops and stitched by location after global placement. No chain ends on a synchronizer's first stage. The port numbering of the chains is given in *Interface*, section Test. The floorplan check traced two chains of 3,414 and 3,413 flops in the placed tile (*Tile, second placement*) and two of 1,375 and 1,374 in the placed reporter (*Reporter, fourth placement*). No pattern has been shifted through a chain in simulation yet.
+Scan shift runs at 100 MHz. In the shift mode ``scan_en`` is timed as an input with the 2.5 ns shift budget at every scan flop's SE pin and every clock gate's test enable, setup at SS and hold at FF, and ``scan_mode`` is held at 1. The tester keeps both reset pins released during shift and the turns of ``scan_en``, so the synchronizers' test bypass holds the internal resets released in that mode. Each partition has two chains and the top has one chain per clock domain, twelve in all. The scan ports are declared in the RTL with their outputs tied low, and the flops are swapped to scan flops and stitched by location after global placement. No chain ends on a synchronizer's first stage. The port numbering of the chains is given in *Interface*, section Test. The floorplan check traced two chains of 3,414 and 3,413 flops in the placed tile (*Tile, second placement*) and two of 1,375 and 1,374 in the placed reporter (*Reporter, fourth placement*). No pattern has been shifted through a chain in simulation yet.
 
 The function is verified by a self-checking testbench on ``rsm_top``, written from *Interface* and checked against a reference model. Its runs, the sign-off runs made so far and the checks still planned are described in *Verification*, and the review findings that each covers in *Design review*.
 
@@ -481,44 +504,9 @@ The die is the L polygon, so the notch edge is an edge of the block. The top's p
 
 The frozen design's RTL and scripts stay as they are, so that the base database can always be rebuilt. The ECO is a script on the routed base database (``flow/rsm_top/eco_revb.tcl``, ``make revb-top``), and needs no RTL change. Revision B has its own constraints and sign-off configuration with the same limits, a frozen table and its own port targets (*Integration notes*, section Revision B changes).
 
-Release 1.1: STATUS bit 2 in metal
-----------------------------------
+Spare cells
+-----------
 
-Release 1.1 gives ``STATUS`` bit 2 the meaning ``REPORT_STALL`` (*Interface*, section STATUS bit 2 in the ECO revisions). The change is taken after the base layers are committed, so it is made in the metal layers alone, with spare cells that the base already holds, on the signed-off final database of each revision: ``eco1`` on the base revision (``make eco1-top``) and ``revb_eco1`` on revision B (``make eco1-revb-top``). Its rules are these:
+The top's spare set is nine clusters of four BUFx4, two BUFx2, two INVx2, two NAND2x1, two NOR2x1 and one AO22x1 each, with a tie cell. The set holds no flop, and the partitions hold no spares at all, so a change that needs state, or one inside a tile or the reporter, cannot be taken in metal. Adding spares of either kind is a change of the base layers.
 
-- No cell is added, removed, moved, flipped or given another master, fillers, taps and decaps included. A spare is connected by taking its inputs off its tie net.
-- The partitions are untouched, and so are the clock cells and clock nets.
-- No cycle is added on any port path.
-- Every GDS layer other than the metals, the vias and their pin and label layers is the base's, and the top cell holds the same cells with the same masters in the same places (``make check-metal-only``).
-
-The block registers serve a read in one ``core_clk`` cycle, and ``reg_rdata[2]`` takes ``records[2]`` on a ``RECORDS`` read and 0 otherwise. The interface defines the new bit over the whole read window, so the value sampled in the serving cycle meets it, and no register is needed. Its next state becomes the records term of the base OR the STATUS read select AND the report output stage's ``offered`` state AND NOT ``rpt_ready``. The spare set of the top has no flop, so a form that samples last cycle's stall could not be taken in metal. ``flow/rsm_top/eco_status.tcl`` finds the nets by query: the flop's own D net (the base's AND of ``records[2]`` and the RECORDS select), ``offered``'s inverted output, ``rpt_ready`` after its input buffer, and the read select and STATUS address decode where the base forms bit 8. Four spares of one cluster make the logic:
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - inputs
-     - output
-   * - NOR2x1
-     - ``offered`` inverted, ``rpt_ready``
-     - ``eco1_report_stall``
-   * - NAND2x1
-     - read select, STATUS address
-     - ``eco1_status_read_n``
-   * - INVx2
-     - ``eco1_status_read_n``
-     - ``eco1_status_read``
-   * - AO22x1
-     - the base's records term on both A inputs, ``eco1_status_read``, ``eco1_report_stall``
-     - ``eco1_rdata_2``, into ``reg_rdata[2]``
-
-The script scores each cluster by the length of the new connections and takes the shortest. Cluster 2, at x 123 um in the band between the block registers and the report output stage, needs 171 um against 393 um for the next one. The path from ``rpt_ready`` passes its input buffer, the NOR2 and the AO22, so it is two gates longer than the base's ``rpt_ready`` paths into the output select, and its end lies about 40 um from the buffer.
-
-The changed nets are routed as revision B's report nets are: in a session of their own, with every other routed net held as fixed wires (``flow/rsm_top/eco_revb_route.tcl``), spliced into the database and read by the routing check. The change runs through the band's middle region, where the register master's clocks carry the top's last picosecond of hold at FF, and where the register master's 1,080 cells leave few free tracks. Two rules of the routing session follow from that:
-
-- The ECO stage lists the clock nets of every path under 20 ps of hold at FF on the base's extracted wires, from each register's clock pin up to the clock's port. In the routing session each of their wires near the changed nets, from M2 up, gets a routing blockage one track wide along both long sides, so that no new wire takes the track beside it. Within 1 um of a changed net's cell the tracks stay free, so that the pins can be reached. ``scripts/clock_neighbours.tcl`` (``make check-clock-neighbours``) measures the result on the final database.
-- A marker of the routing check between a changed net and a held one becomes a routing blockage of the next round, and the held net keeps its wire. Routing such a held net again, as revision B does, met further held nets of the register master in every round. A metal-only hold repair is prepared: with ``ECO_STATUS_HOLD_BUFFER`` set, the stage puts a free spare BUFx2 of a band cluster between ``tile_idle[1]``'s hold buffer and its register.
-
-The frozen RTL and testbench stay as they are, so that ``make`` still rebuilds release 1.0. The change is a patch of the RTL and one of the testbench in ``eco/``, which ``make eco1-sources`` applies to copies in ``build/eco1``. The patched RTL is synthesized as the base was (``eco1_synth``), and each ECO revision's sign-off proves its netlist against that netlist and runs the testbench, with the new run, on the patched RTL and on its final netlist.
-
-The top's spare set is nine clusters of four BUFx4, two BUFx2, two INVx2, two NAND2x1, two NOR2x1 and one AO22x1 each, with a tie cell. The change uses four cells of cluster 2. The set holds no flop, and the partitions hold no spares at all, so a change that needs state, or one inside a tile or the reporter, cannot be taken in metal. Adding spares of either kind is a change of the base layers.
+``STATUS`` bit 2 (``REPORT_STALL``) was first taken in metal on the release 1.0 layout of both revisions, with four spares of cluster 2. The RTL and the layout now carry it, so that form is kept only as a record: ``eco/eco1.mk`` with the patches in ``eco/`` and the scripts that it names (``flow/rsm_top/eco_status.tcl``, ``scripts/check_metal_only.py``, ``scripts/clock_neighbours.tcl``), which run at commit f32e17b, and the configurations ``signoff/rsm_top_eco1.toml`` and ``signoff/rsm_top_revb_eco1.toml``. Neither ``make signoff`` nor CI runs them.

@@ -56,7 +56,7 @@ module rsm_report_output (
   // follows the same state, because the reporter leaves reset after this
   // stage and must still see rpt_up low once it is out.
   // a low counts only from the eighth cycle after reset. reporter_up follows
-  // this stage's reset nine cycles late, so after two core resets a few cycles
+  // this stage's reset ten cycles late, so after two core resets a few cycles
   // apart, the low seen just after the second can still be that of the first
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

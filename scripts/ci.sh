@@ -45,7 +45,9 @@ start synthesis make -j2 ci-synth-reporter ci-synth-top
 start tile_place make ci-tile NUM_CORES=6
 finish synthesis
 start held_wires make check-held-wires
+start clocked_reporter bash -c "make check-clocked-rsm_reporter CLOCKED_NETLIST=\$(make -s print-reporter-synth) && make check-clocked-bad"
 finish tile_place
+start clocked_tile make check-clocked-rsm_tile VARIANT=ci CHECKED=3_3_place_gp
 
 # early sign-off of every level; the tile's run, the longest, takes the cores
 # that the function checks have usually given back by now
@@ -56,6 +58,8 @@ finish early_tile
 finish early_reporter
 finish early_top
 finish held_wires
+finish clocked_reporter
+finish clocked_tile
 finish function
 
 [ ${#failures[@]} -eq 0 ] || echo "ci: failed steps: ${failures[*]}"

@@ -112,20 +112,24 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
 
-# Every register and memory clock pin must see a clock edge. OpenSTA passes
-# no edge through a clock gate whose enable or test enable is held at 1, so a
-# mode that held scan_en at 1 would leave the registers behind the gates
-# untimed; the SDC's shift mode leaves scan_en free. A pin without a clock
-# fails the check.
+# Every register and memory clock pin must see both edges of its clock.
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so a mode that held scan_en at 1 would leave the
+# registers behind the gates untimed; the SDC's shift mode leaves it free.
+set clock_pins [all_registers -clock_pins]
 set unclocked_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[llength [get_property $pin clocks]] == 0} {
-    lappend unclocked_pins [get_full_name $pin]
+foreach pin $clock_pins {
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      lappend unclocked_pins [get_full_name $pin]
+      break
+    }
   }
 }
-puts "flat_timing: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked_pins] without a clock"
-if {[llength $unclocked_pins] > 0} {
-  fail "[llength $unclocked_pins] register clock pins get no clock edge, first [lindex $unclocked_pins 0]"
+puts "flat_timing: [llength $clock_pins] register clock pins, [llength $unclocked_pins] without both clock edges"
+if {[llength $clock_pins] == 0 || [llength $unclocked_pins] > 0} {
+  fail "[llength $unclocked_pins] of [llength $clock_pins] register clock pins miss a clock edge, first [lindex $unclocked_pins 0]"
 }
 
 # Annotation. A driver whose output has no load (a spare cell, a dummy load

@@ -86,3 +86,27 @@ signoff:
 .PHONY: check-held-wires
 check-held-wires:
 	CHECKS_BUILD=$(CURDIR)/$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_held_wires
+
+# Every register clocked in shift (scripts/clocked_registers.tcl), on the
+# database that CHECKED names, or on a netlist with CLOCKED_NETLIST
+CLOCKED_MODE = shift
+CLOCKED_SDC_FILE = constraints/$*.sdc
+check-clocked-%:
+	mkdir -p $(CHECKS_BUILD)
+	CLOCKED_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) CLOCKED_MODE=$(CLOCKED_MODE) \
+	CLOCKED_SDC=$(CLOCKED_SDC_FILE) CLOCKED_TOP=$* \
+	$(if $(CLOCKED_NETLIST),CLOCKED_NETLIST=$(CLOCKED_NETLIST) sta -no_init -exit,CLOCKED_ODB=$(call results,$*)/$(CHECKED).odb openroad -exit -no_init) \
+	  scripts/clocked_registers.tcl >$(CHECKS_BUILD)/$*_clocked_$(CLOCKED_MODE).log 2>&1; \
+	  status=$$?; grep "^clocked_registers" $(CHECKS_BUILD)/$*_clocked_$(CLOCKED_MODE).log; exit $$status
+
+# The same check must fail on the reporter's netlist with the shift mode of
+# release 1.0, which held scan_en at 1
+CLOCKED_BAD = $(CHECKS_BUILD)/clocked_bad
+check-clocked-bad:
+	mkdir -p $(CLOCKED_BAD)
+	git show f32e17b:constraints/rsm_reporter.sdc >$(CLOCKED_BAD)/rsm_reporter.sdc
+	status=0; $(MAKE) --no-print-directory check-clocked-rsm_reporter CLOCKED_NETLIST=$(call results,rsm_reporter)/1_2_yosys.v \
+	  CLOCKED_SDC_FILE=$(CLOCKED_BAD)/rsm_reporter.sdc CHECKS_BUILD=$(CLOCKED_BAD) || status=$$?; test $$status -eq 2
+	grep -q "clocked_registers: FAIL" $(CLOCKED_BAD)/rsm_reporter_clocked_shift.log
+	grep -q "clocked_registers: no edge at .*u_macro/[rw]clk" $(CLOCKED_BAD)/rsm_reporter_clocked_shift.log
+	@echo "check-clocked-bad: PASS, the check failed with scan_en held at 1 in shift"
