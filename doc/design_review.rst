@@ -170,7 +170,7 @@ The plan, revised for the first review, was reviewed again in the same way. Four
 Review of the STATUS bit 2 change
 ---------------------------------
 
-The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal layers alone, with the base's spare cells (*Design plan*, section Release 1.1), had one review round of its own before the change was made. Four cases held. E2 to E4 apply only to that metal-only form, which is kept outside the build because the bit is part of the RTL of both revisions.
+The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal layers alone, with the base's spare cells (*Design plan*, section Spare cells), had one review round of its own before the change was made. Four cases held. E2 to E4 apply only to that metal-only form, which is kept outside the build because the bit is part of the RTL of both revisions.
 
 .. list-table::
    :header-rows: 1

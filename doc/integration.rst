@@ -52,7 +52,7 @@ The folder ``budgets`` holds the partition port budgets of ``make budgets-top`` 
    * - partition budgets
      - base and B, each measured on its own routed top
 
-Each timing model is written in an openroad session with one corner loaded. With several corners loaded, every model takes the slow corner's clock-to-output, which hides hold misses at the chip. The constraints are read with ``VIEWS_WITHOUT_DRIVER`` set, so that the chip's driver is counted once, in the chip's timing, and the target stops if they still set a driving cell. The top's models are written on the partitions' models of the same hand-off and corner. ``scan_en`` is held by case analysis in both modes and has no arc. The mode constraints keep the driver and load that the block was closed with. The kit's extraction rules hold one process corner. The three SPEF files of a level therefore carry the same wires, as in sign-off's own extraction, and the corners differ in their cells only.
+Each timing model is written in an openroad session with one corner loaded. With several corners loaded, every model takes the slow corner's clock-to-output, which hides hold misses at the chip. The constraints are read with ``VIEWS_WITHOUT_DRIVER`` set, so that the chip's driver is counted once, in the chip's timing, and the target stops if they still set a driving cell. The top's models are written on the partitions' models of the same hand-off and corner. They are written in the SDC's model mode, which is func with ``scan_en`` free, so every model carries ``scan_en``'s setup and hold arcs to ``core_clk`` and ``cfg_clk`` beside the functional arcs. The mode constraints keep the driver and load that the block was closed with. The kit's extraction rules hold one process corner. The three SPEF files of a level therefore carry the same wires, as in sign-off's own extraction, and the corners differ in their cells only.
 
 In the pin files, pins are ordered west to east along a south or north edge and south to north along a west or east edge. The edge is taken from the die polygon. An edge of the L that is not on its bounding box keeps the side that it faces with the prefix ``inner_`` (a pin on the edge under the notch is on ``inner_north``). Supply pins are in the LEF only.
 
@@ -202,9 +202,9 @@ Clocks and resets
 
 ``core_clk`` (800 MHz) and ``cfg_clk`` (400 MHz) are independent inputs, and the block treats them as asynchronous. ``cfg_clk`` may be derived from the same source as ``core_clk``, but no phase relation is assumed. The ``axil_`` ports are timed to ``cfg_clk`` as it arrives at the block, so the chip's AXI4-Lite master must be clocked by the same ``cfg_clk`` or a copy in phase with it at the boundary. The ``rec_`` and ``rpt_`` ports are timed to ``core_clk`` in the same way. Both clock trees start in the band, and the block's insertion delay is in its timing model.
 
-For scan shift, both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Both are held at 0 in functional operation. With ``scan_mode`` at 1, the resets come straight from the reset pins in capture, so the tester controls them, and are held released while ``scan_en`` is 1. No reset pin reaches an output port in shift.
+For scan test, both clocks run at 100 MHz with ``scan_mode`` at 1, and ``scan_en`` is 1 during shift. ``scan_en`` has the shift budget of every port (2.5 ns each way) against both clocks and must settle at every scan flop and clock gate between the shift and capture edges. Both are held at 0 in functional operation. With ``scan_mode`` at 1, the resets come straight from the reset pins while ``scan_en`` is 0, and are held released while it is 1. The tester must hold both reset pins high during shift and across every change of ``scan_en``, because the shift mode's timing assumes it. No mode times a capture that pulses a reset pin.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted asynchronously, alone or together, for any length of time, and is released inside the block through a synchronizer in its own domain. Its release needs no timing relation to either clock. After a core reset, software must enable the distributor and the lanes again. The tables keep their contents through either reset. The effects of each reset at the ports are given in *Interface*, section Resets.
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted asynchronously, alone or together, for any length of time, and is released inside the block through a synchronizer in its own domain. The AXI4-Lite ready outputs fall by the second rising edge of ``cfg_clk`` after ``core_rst_n`` is asserted, and a transfer that the master makes at one of those two edges is answered. Its release needs no timing relation to either clock. After a core reset, software must enable the distributor and the lanes again. The tables keep their contents through either reset. The effects of each reset at the ports are given in *Interface*, section Resets.
 
 Power
 -----
@@ -244,7 +244,7 @@ All budgets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold is
      - 2.5 ns
      - 2.5 ns
 
-The ``rec_`` and ``rpt_`` ports are registered next to the pins, and ``axil_`` in the configuration block. ``rpt_valid`` and ``rec_tready`` pass one AND gate with the synchronized core reset after their flops, so that they fall with the reset pin. ``rpt_valid`` takes that reset from a reset synchronizer of its own beside the ``rpt_`` pins. ``scan_en`` and ``scan_mode`` are static in functional operation and are set by case analysis in each mode.
+The ``rec_`` and ``rpt_`` ports are registered next to the pins, and ``axil_`` in the configuration block. ``rpt_valid`` and ``rec_tready`` pass one AND gate with the synchronized core reset after their flops, so that they fall with the reset pin. ``rpt_valid`` takes that reset from a reset synchronizer of its own beside the ``rpt_`` pins. ``scan_en`` and ``scan_mode`` are static in functional operation and are held at 0 by case analysis in func. The shift mode holds ``scan_mode`` and the reset pins at 1 and times ``scan_en``.
 
 The partition budgets are the same in both revisions. Each partition port is on ``core_clk`` and is given 600 ps outside each way, counted from the mean clock arrival at the partition's registers. Their derivation, with the port legs measured at placement, is given in *Design plan*, section Timing.
 
@@ -310,32 +310,6 @@ Revision B changes
 The base holds its ``rec_`` and ``rpt_`` port paths to 685 ps from the first placed run, so that the ECO moves pins and buffers only. The die is the L itself, so the edge under the notch is an edge of the block, and ``flow/rsm_top/eco_revb.tcl`` puts the 66 ``rpt_`` pins on it on every fourth M7 track, clear of the M7 straps, in the base's order. The span that they leave on the south edge stays empty. The ECO connects a spare buffer from the band or the notch band wherever a report port path comes within 20 ps of its budget on estimated wires, checks that no clock net or clock cell has changed, and routes again from the kept guides (``make revb-top``). The constraints of revision B (``constraints/rsm_top_revb.sdc``) set both budgets to 685 ps and read the base's file for the rest. Its sign-off configuration, ``signoff/rsm_top_revb.toml``, has the same limits, a frozen table whose start is the signed-off base's routed database, and its own port targets.
 
 The first trial ran on a copy of the third routed top (*Top, revision B ECO, first trial*): no cell was added or moved, one spare buffer took ``rpt_valid``, and the clock was unchanged. The locked limits' port entries for ``rec_`` and ``rpt_`` come ahead of revision B's own, and the first entry that matches binds, so sign-off's sdc check holds revision B's ports to the base's budgets. The slack check times them at 685 ps from the SDC.
-
-Release 1.1 changes
--------------------
-
-Release 1.1 adds two ECO revisions, ``eco1`` on the base revision and ``revb_eco1`` on revision B. Each is its revision with ``STATUS`` bit 2 ``REPORT_STALL`` (*Interface*, section STATUS bit 2 in the ECO revisions), made in metal on its revision's signed-off final database (*Design plan*, section Release 1.1).
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 1.0
-     - ECO revision
-   * - ``STATUS`` bit 2
-     - reads 0
-     - ``REPORT_STALL``
-   * - pins, budgets, latency and every other register
-     - as listed
-     - unchanged
-   * - cells, places, masters, fillers and base layers
-     - as built
-     - unchanged; four spares of cluster 2 connected
-   * - clock tree and partitions
-     - as built
-     - unchanged
-
-The hand-off views of the ECO revisions are built by ``make handoff-eco1`` and ``make handoff-revb-eco1`` into ``build/handoff/eco1`` and ``build/handoff/revb_eco1``, with the base's partitions, each revision's own top database and constraints, and budgets derived again from its top. ``make signoff`` builds both.
 
 What is not checked
 -------------------

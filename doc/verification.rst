@@ -304,14 +304,14 @@ Checks on the placed design
 
 The floorplan check was seen to fail on a copy of the reporter's database with one queue turned from R0 to MY, and on the reporter's third placement, whose pins ran past its outline. The revision B port check passed at 560 ps on the top's first placement, which shows that it reads the database and the budget. The floorplan check has not been run on the top. The SLVT share of the top was first reported on its fifth routing run (0.0% of 11,176 cells, *Project checks*).
 
-Release 1.1 test
-----------------
+STATUS bit 2 test
+-----------------
 
-The ECO revisions' testbench is the frozen bench with ``eco/status_stall_tb.patch`` applied (``make eco1-sources``). The patch adds one test of ``STATUS`` bit 2, written from *Interface*, section STATUS bit 2 in the ECO revisions. The bench keeps its twelve runs, since sign-off takes twelve at most: the ``test=backpressure`` run, once it has printed the figures and port digests of its release 1.0 part, resets the core and goes on with the new test, so that the test runs on the patched RTL, on the resynthesized netlist and on each ECO revision's final netlist in sign-off's gatesim step. The latency check compares the first digest line of each run, which is the release 1.0 part's. ``+test=status_stall`` runs the test alone.
+One test of ``STATUS`` bit 2 (``REPORT_STALL``) was written from *Interface*, section STATUS bit 2. The bench keeps twelve runs, since sign-off takes twelve at most: the ``test=backpressure`` run, once it has printed the figures and port digests of its first part, resets the core and goes on with this test, so that the test runs on the RTL, on the synthesized netlist and on each revision's final netlist in sign-off's gatesim step. The latency check compares the first digest line of each run, which is the first part's. ``+test=status_stall`` runs the test alone.
 
-The test uses rule set ``s``. ``STATUS`` is read with ``rpt_ready`` low and no word offered, with a word held by ``rpt_ready`` low from the first word on and with the queues full, in 32 reads that each turn ``rpt_ready`` once at a later ``core_clk`` cycle, with every word taken at once, with ``rpt_ready`` random, and in 96 reads while short records with source gaps send words that follow idle cycles. Then come four core resets of 1, 4 and 16 cycles and a quarter cycle, each with a word held before it, ``rpt_ready`` low throughout and a read in the first cycle after the reset ends. A monitor classifies every read by ``rpt_valid`` and ``rpt_ready`` at every ``core_clk`` edge of its window. Bit 2 must read 1 when a word was stalled at every edge, 0 when at none, and 0 in the first read after a core reset. Either value is accepted otherwise, and both are counted. The other bits must read as in release 1.0, and the run ends with the bench's drain, counter and model checks. It fails with fewer than eight reads of any class or four after a core reset.
+The test uses rule set ``s``. ``STATUS`` is read with ``rpt_ready`` low and no word offered, with a word held by ``rpt_ready`` low from the first word on and with the queues full, in 32 reads that each turn ``rpt_ready`` once at a later ``core_clk`` cycle, with every word taken at once, with ``rpt_ready`` random, and in 96 reads while short records with source gaps send words that follow idle cycles. Then come four core resets of 1, 4 and 16 cycles and a quarter cycle, each with a word held before it, ``rpt_ready`` low throughout and a read in the first cycle after the reset ends. A monitor classifies every read by ``rpt_valid`` and ``rpt_ready`` at every ``core_clk`` edge of its window. Bit 2 must read 1 when a word was stalled at every edge, 0 when at none, and 0 in the first read after a core reset. Either value is accepted otherwise, and both are counted. The other bits must read as *Interface* gives them, and the run ends with the bench's drain, counter and model checks. It fails with fewer than eight reads of any class or four after a core reset.
 
-On the patched RTL in Verilator, the test alone printed ``STATUS_STALL reads: stalled 26 (1), free 131 (0), mixed 19`` and passed, and every release 1.0 run passed with the same port digests as on release 1.0. The bad inputs, each a scratch copy of the patched RTL:
+When the bit was first added (as a patch of release 1.0's RTL, commit f32e17b), the test alone printed in Verilator ``STATUS_STALL reads: stalled 26 (1), free 131 (0), mixed 19`` and passed, and every other run passed with the same port digests as release 1.0. The bad inputs, each a scratch copy of that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ A sample one to four cycles late still falls inside the window (twelve ``core_cl
 - The five-cycles-late case and the registered stand-in are each caught by a few reads only, and a change in the AXI4-Lite latency or in the traffic could hide them.
 - A fault that shows only in mixed windows cannot be seen.
 
-Building the bench by hand needs the kit's two SRAM models without the OR of each write into the old word, as sign-off builds them. Sign-off's coverage and mutant checks on the patched RTL are in the ECO revisions' run record (*Top, release 1.1 ECO*).
+Building the bench by hand needs the kit's two SRAM models without the OR of each write into the old word, as sign-off builds them.
 
 Not run yet
 -----------

@@ -20,7 +20,8 @@ odb = "build/flow/rsm_top/results/asap7/rsm_top/$variant/6_final.odb"
 gds = "build/flow/rsm_top/results/asap7/rsm_top/$variant/6_final.gds"
 
 # the revision B SDC sets the record and report budgets and reads the base's
-# for the rest, which holds scan_en and scan_mode by case analysis
+# for the rest: func holds scan_en and scan_mode at 0; shift holds scan_mode and
+# the reset pins at 1 and times scan_en as an input
 [[mode]]
 name = "func"
 sdc = ["constraints/rsm_top_revb.sdc"]
@@ -90,7 +91,7 @@ reason = "addresses are byte addresses of 32-bit registers, and bits 1:0 are ign
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers in their own domains"
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in their own domains; where a synchronizer's output is used as data, one flop samples it (u_config_axil.core_down in the configuration domain, u_reset_control.partition_reset_n for the partitions' resets), so that every decision and the AXI4-Lite ready pins take the assertion from one flop as well as the release"
 
 [[crossing]]
 scheme = "synchroniser"
