@@ -42,6 +42,15 @@ The project's own checks cover the targets that sign-off does not measure: the S
    * - ECO latency
      - ``check-eco1-latency``, ``check-revb-eco1-latency``
      - every release 1.0 run of sign-off's gatesim step gives the same port digests, cycle count and record delay on the revision's final netlist before and after release 1.1's change
+   * - registers clocked in shift
+     - ``check-clocked-BLOCK``, ``check-clocked-bad``
+     - every register and memory clock pin of the level sees both edges of its clock in the shift mode (``scripts/clocked_registers.tcl``); the second target passes only if the check fails on the reporter's netlist with release 1.0's shift mode, which held ``scan_en`` at 1
+   * - configuration reset split
+     - ``check-config-split``, ``check-config-split-bad``
+     - the AXI4-Lite slave's gate-level netlist with the core reset falling inside the setup window of the edge that starts or ends its taking state: every flop that takes ``cfg_core_reset_n`` as data, and the host's sample of every ready pin that follows it, resolves either way, and each transaction must be answered once or not taken, and the next one served; the second target passes only if the check fails on the slave of commit f32e17b with the expected messages
+   * - core reset sweep
+     - ``check-core-reset-sweep``, ``check-core-reset-sweep-bad``
+     - the top's RTL with the core reset asserted over a sweep of offsets after a STATUS read, a CTRL write and a CLASS write are taken: each is answered once, an OKAY answer rises within three ``cfg_clk`` cycles of the assertion with the right data or effect, and the next transaction is served
    * - held wires
      - ``check-held-wires``
      - revision B's routing and splice sessions on the flow's gcd example, 16 pins moved: no shape of a routed net overlaps another net's wire or power wire with the held nets as special wires, and the same sessions without their special wires show overlaps (runs/rsm_top_revb5.rst); revision B's routing check then finds no marker on a routed net, and a second round that routes two held nets again splices them with no overlap (runs/rsm_top_revb6.rst); a test of the flow's scripts, run in ``make ci``
@@ -337,7 +346,7 @@ The floorplan step of the top (its ``plan.tcl``) already stops when the channel 
 Sign-off run
 ------------
 
-``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS at the same time (``rsm_tile-final``, ``rsm_reporter-final``), writes their views and signs each off, builds the top through its ``final-top`` and ``repair-top`` targets, and then runs the top's sign-off beside revision B's ECO and sign-off, each level with its own folder under ``build/signoff/``. The project's checks run as soon as their databases exist: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, the revision B port check on the top's final database, and, once revision B is built and signed off, its port check, scan chains, flat timing and latency check (``check-revb-latency``, which reads both revisions' gatesim logs). The hand-off views of the base (``make handoff``) and of revision B (``make handoff-revb``) are built in lanes of their own, each once its top database exists. A step waits for the steps whose outputs it reads. One whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time, in the order the steps ended, closes the run. The parallel order was run with stand-ins for ``make`` and ``signoff``, once with every step passing and once with the reporter's views failing, which left the reporter's sign-off, the top and every check on them not run. It ran once for real from a clean checkout of commit f1e326e (*Whole sign-off run*): both partitions' sign-off steps failed on sign-off's record check alone, which left the top's two sign-off steps and the latency check not run, and those were run by hand on the run's databases. Each level's sign-off now runs with ``--record``, so that a rebuilt level is compared with its own run's figures. In the second run (*Second whole sign-off run*) both partitions gave SIGNOFF PASS and their steps were still counted as failed, since the script compared the whole verdict line, which goes on with the level's name and counts, with the words ``SIGNOFF PASS``; their verdict files were set by hand, and the script now takes a line that starts with ``SIGNOFF PASS``. The revision B latency check now needs the two top sign-offs only to have run, since it reads their gate-level logs whatever their verdicts. The sixth run (*Sixth whole sign-off run*), from a clean checkout of the release commit, passed every step in one invocation. For release 1.1 the script also builds both ECO revisions once revision B is built, signs each off, and runs the metal-only, clock-neighbour, scan, flat-timing, port and latency checks and the hand-off views on them; that part has not yet run as one invocation.
+``make signoff`` runs ``scripts/signoff_steps``. It builds both partitions to GDS at the same time (``rsm_tile-final``, ``rsm_reporter-final``), writes their views and signs each off, builds the top through its ``final-top`` and ``repair-top`` targets, and then runs the top's sign-off beside revision B's ECO and sign-off, each level with its own folder under ``build/signoff/``. The project's checks run as soon as their databases exist: the four-state simulation, and for each level the scan shift simulation, SLVT share, utilization and clock report, the top's channels, flat timing at both corners in the func mode and at the fast corner in the shift mode, the revision B port check on the top's final database, and, once revision B is built and signed off, its port check, scan chains, flat timing and latency check (``check-revb-latency``, which reads both revisions' gatesim logs). The hand-off views of the base (``make handoff``) and of revision B (``make handoff-revb``) are built in lanes of their own, each once its top database exists. A step waits for the steps whose outputs it reads. One whose inputs a failed step should have built is not run, so that no check judges an older database, and counts as failed. A level passes only with SIGNOFF PASS, since SIGNOFF OPEN leaves pending items. Each step's log is in ``build/signoff/steps/``, and a table of every step's verdict and time, in the order the steps ended, closes the run. The parallel order was run with stand-ins for ``make`` and ``signoff``, once with every step passing and once with the reporter's views failing, which left the reporter's sign-off, the top and every check on them not run. It ran once for real from a clean checkout of commit f1e326e (*Whole sign-off run*): both partitions' sign-off steps failed on sign-off's record check alone, which left the top's two sign-off steps and the latency check not run, and those were run by hand on the run's databases. Each level's sign-off now runs with ``--record``, so that a rebuilt level is compared with its own run's figures. In the second run (*Second whole sign-off run*) both partitions gave SIGNOFF PASS and their steps were still counted as failed, since the script compared the whole verdict line, which goes on with the level's name and counts, with the words ``SIGNOFF PASS``; their verdict files were set by hand, and the script now takes a line that starts with ``SIGNOFF PASS``. The revision B latency check now needs the two top sign-offs only to have run, since it reads their gate-level logs whatever their verdicts. The sixth run (*Sixth whole sign-off run*), from a clean checkout of the release commit, passed every step in one invocation. From the seventh run on, the script also runs flat timing in the shift mode on revision B. The metal-only form of ``STATUS`` bit 2 (the metal-only, clock-neighbour and ECO latency checks above) runs at commit f32e17b and is no longer part of ``make signoff``, since the RTL carries the bit.
 
 Failures
 --------

@@ -45,6 +45,7 @@ start synthesis make -j2 ci-synth-reporter ci-synth-top
 start tile_place make ci-tile NUM_CORES=6
 finish synthesis
 start held_wires make check-held-wires
+start config_split bash -c "make check-config-split && make check-config-split-bad"
 start clocked_reporter bash -c "make check-clocked-rsm_reporter CLOCKED_NETLIST=\$(make -s print-reporter-synth) && make check-clocked-bad"
 finish tile_place
 start clocked_tile make check-clocked-rsm_tile VARIANT=ci CHECKED=3_3_place_gp
@@ -58,6 +59,7 @@ finish early_tile
 finish early_reporter
 finish early_top
 finish held_wires
+finish config_split
 finish clocked_reporter
 finish clocked_tile
 finish function
