@@ -46,6 +46,7 @@ start tile_place make ci-tile NUM_CORES=6
 finish synthesis
 start held_wires make check-held-wires
 start config_split bash -c "make check-config-split && make check-config-split-bad"
+start core_reset_sweep bash -c "make check-core-reset-sweep && make check-core-reset-sweep-bad"
 start clocked_reporter bash -c "make check-clocked-rsm_reporter CLOCKED_NETLIST=\$(make -s print-reporter-synth) && make check-clocked-bad"
 finish tile_place
 start clocked_tile make check-clocked-rsm_tile VARIANT=ci CHECKED=3_3_place_gp
@@ -60,6 +61,7 @@ finish early_reporter
 finish early_top
 finish held_wires
 finish config_split
+finish core_reset_sweep
 finish clocked_reporter
 finish clocked_tile
 finish function
