@@ -343,6 +343,48 @@ A sample one to four cycles late still falls inside the window (twelve ``core_cl
 
 Building the bench by hand needs the kit's two SRAM models without the OR of each write into the old word, as sign-off builds them.
 
+Reset assertion tests
+---------------------
+
+Zero-delay simulation gives every flop the same value of a reset at each edge, so it cannot show flops that resolve an asynchronous assertion on different sides of one edge. Two tests outside the bench cover that for the core reset on the configuration side.
+
+``make check-config-split`` synthesizes the AXI4-Lite slave (``rsm_config_axil``) to a generic gate-level netlist with Yosys and lists every flop whose D input follows ``cfg_core_reset_n`` and every output that follows it. A bench in Icarus (``tests/config_split_tb.sv``) drives the slave with a four-phase model of the register master and a host that counts a transfer only when it sampled valid and ready high. At the edge that starts or ends the taking state, the reset falls 0.4 ns before the edge, and the bench gives each listed flop, and the host's sample of each listed ready output, the value that it takes with the reset seen or not, in every combination (at most 12 choices) or in the four named splits and 1,024 random ones. After the reset each transaction must have been answered once or not taken, nothing may be answered that was not taken, and the next transaction must be served within 200 ``cfg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slave
+     - flops and outputs that follow the reset
+     - result
+   * - current
+     - ``core_down``
+     - 15 of 15 cases pass. At the edge that ends the taking state the transfer is taken and answered SLVERR either way. At the edge that starts it the transfer is either taken and answered SLVERR or left with the host and served after the reset.
+   * - commit f32e17b (``make check-config-split-bad``)
+     - ``core_ready``, ``core_seen_down``, ``request``, three bits of the one-hot state, ``write_valid``, and the three ready outputs
+     - 1,072 of 2,563 cases fail: a taken write never answered with the port stopped (state saw the reset, the rest did not), a response without a counted write (the reverse), a stuck ``bvalid``, and write address and data taken at different edges
+
+Its weaknesses: the list comes from Yosys's netlist, not the flow's, so duplication by a later tool is not seen. Each flop resolves cleanly at one edge, and a ``core_down`` that resolves late is not modelled. Only the edges that start and end the taking state are split, and the host always takes its response at once.
+
+``make check-core-reset-sweep`` runs the top's RTL in Verilator (``tests/core_reset_sweep_tb.sv``) with a ``STATUS`` read, a ``CTRL`` = 1 write and a ``CLASS`` write to a disabled, idle lane of tile 0, and asserts ``core_rst_n`` for three core cycles at every offset from the address handshake to one cycle past the response, in 50 ps steps, at 26 phases between the clocks. Each caught transaction must be answered once, an OKAY read must carry the value from before the reset, an OKAY ``CLASS`` write must read back, an OKAY response must rise within three ``cfg_clk`` cycles of the assertion, and the next transaction must be served. A second sweep runs ``core_clk`` at 2.5 ns, so that the acknowledge reaches the configuration side at every point of a ``cfg_clk`` cycle, as a synchronizer that resolves late would let it in silicon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, ``core_clk``
+     - caught and answered OKAY
+     - latest OKAY after the assertion
+   * - current, 1.25 ns
+     - 2,925 of 6,500 reads, 2,925 of 6,500 ``CTRL`` writes, 2,925 of 10,400 ``CLASS`` writes
+     - 6.237 ns, at the third ``cfg_clk`` edge
+   * - current, 2.5 ns
+     - 6,400 of 20,400, 6,400 of 20,400, 6,400 of 35,700
+     - 7.487 ns, at the third edge
+   * - commit f32e17b, 1.25 ns
+     - 2,600 of 6,500, 2,600 of 6,500, 2,600 of 10,400
+     - 4.987 ns, at the second edge
+
+Every OKAY read returned ``STATUS`` from before the reset (``0x1F0``) and every OKAY ``CLASS`` write read back. Of the ``CLASS`` writes answered SLVERR, 20,400 of 29,300 had taken effect in the 2.5 ns sweep, which the interface allows. ``make check-core-reset-sweep-bad`` passes only if the sweep fails, on late OKAY responses alone, on a copy of the RTL whose acknowledge synchronizer and ``core_down`` take two more cycles each (``tests/cases/core_reset_sweep_bad.patch``, OKAY up to 11.237 ns). The sweep does not model metastability, covers three accesses only with the block idle, holds the reset for three core cycles, and judges a ``CTRL`` write's effect only from ``rec_tready`` rising before the assertion, which it reports without checking.
+
 Not run yet
 -----------
 
