@@ -177,6 +177,27 @@ if {$hold < 0} {
   fail "hold slack [ps $hold] ps"
 }
 
+# scan_en in shift
+# the enable is timed like every input there, so each scan flop's SE pin and
+# each clock gate's test enable must have a timed path from it
+if {$::env(FLAT_MODE) eq "shift"} {
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  foreach {kind cells} [list "scan flop SE pins" $flops "clock gate test enables" $gates] {
+    set pins [get_pins -of_objects $cells -filter "name == SE"]
+    set figures {}
+    foreach delay {max min} {
+      set path [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $delay -group_path_count 1]
+      if {[llength $path] == 0} {
+        fail "no $delay path from scan_en to the [llength $pins] $kind"
+        continue
+      }
+      lappend figures "[expr {$delay eq "max" ? "setup" : "hold"}] [format %.1f [get_property [lindex $path 0] slack]] ps"
+    }
+    puts "flat_timing: scan_en to [llength $pins] $kind, [join $figures {, }]"
+  }
+}
+
 # worst paths, the check that binds at this corner first
 set checks {max min}
 if {$corner eq "fast"} {
