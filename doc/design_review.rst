@@ -206,3 +206,31 @@ The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal laye
      - The fallback removes only the fillers and decaps under each added cell and fills the sites around it again, and the metal-only check then takes the list of expected differences (``--allowed-cells``) and fails on any other difference and on any listed one that is absent.
      - ``scripts/check_metal_only.py`` on a bad input and on its list
      - check fails on the listed bad inputs and passes on the exact list; the fallback itself was not needed and not run
+
+Reset assertion and the shift mode
+----------------------------------
+
+Two faults of release 1.0 were found in its RTL and constraints after its sign-off. Neither shows in zero-delay simulation or in a sign-off run, so each has a check of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - status
+   * - F1
+     - ``core_rst_n`` falls inside the setup window of the ``cfg_clk`` edge that ends the slave's taking state. The state flops, the request, the response valid and ``core_ready`` each took the synchronizer's output as data, and the ready outputs gated it in after their flops, so they resolved on different sides of the edge. The state went to IDLE while the request rose, and the port took no transaction until a configuration reset. The host and the slave could also disagree on a transfer.
+     - serious
+     - One flop (``core_down``) samples the core reset in the ``cfg_clk`` domain, and every decision of the slave and its ready outputs take it from there. The ready outputs fall by the second ``cfg_clk`` edge after the assertion, and a transfer taken before then is answered. One flop (``partition_reset_n``) also feeds the partitions' reset flops, so that their order holds at the assertion (*Design plan*, Clocks and resets).
+     - ``make check-config-split``, ``make check-core-reset-sweep``, ``test=core_reset``
+     - passes; the split test fails on the slave of commit f32e17b (*Verification*, Reset assertion tests)
+   * - F2
+     - The shift mode held ``scan_en`` at 1 by case analysis at every level, and func at 0, so no analysis timed it at the SE pins of 31,768 scan flops or at the test enables of the clock gates. A slow or early ``scan_en`` would show only as failing patterns on the tester. With the test enable held at 1, OpenSTA also passed no rising edge through the clock gates, which left 3,232 of the tile's 6,835 register clock pins without one in the flow's own analysis.
+     - serious
+     - The shift mode leaves ``scan_en`` free with the 2.5 ns shift budget against each clock that it reaches, and the top holds ``scan_mode`` and the reset pins at 1 there. The hand-off timing models carry its arcs.
+     - sign-off's slack check in the shift mode at every level, flat timing in the shift mode, ``make check-clocked-BLOCK``
+     - to be run in the seventh whole run

@@ -78,6 +78,9 @@ grt-top: $(RSM_TOP_VIEWS) $(RSM_MEAN_FILES)
 route-top: grt-top
 	$(call orfs,rsm_top) route
 
+# the top is built once both partitions are, mostly alone on the machine, so
+# it takes 14 threads as its repair does (the seventh whole run on)
+final-top: NUM_CORES = 14
 final-top: grt-top
 	$(call orfs,rsm_top) finish
 
