@@ -193,13 +193,13 @@ The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal laye
      - serious
      - The change's nets are routed in a session of their own with every other wire held, and every clock wire near them is covered by a routing blockage one track wider on each side (``flow/rsm_top/eco_revb_route.tcl``). A metal-only hold repair with a spare BUFx2 on ``tile_idle[1]``'s net is prepared in the ECO stage.
      - ``make check-clock-neighbours`` and sign-off's hold check at FF on both ECO revisions
-     - passes: 0 um beside the 39 kept clock nets on both revisions, FF hold +1.0 ps on ``eco1`` and +0.8 ps on ``revb_eco1``; the repair was tried on global routing only
+     - passed at commit f32e17b: 0 um beside the 39 kept clock nets on both revisions, FF hold +1.0 ps on ``eco1`` and +0.8 ps on ``revb_eco1``; the repair was tried on global routing only
    * - E3
      - The new path runs from ``rpt_ready``, whose input path has +104.6 ps at 685 ps on revision B, through spare cells that may not be swapped for stronger ones, into ``reg_rdata[2]``. A cluster far from the block registers would put a long wire on a weak spare output.
      - moderate
      - The ECO stage scores every spare cluster by the length of the new connections and takes the shortest, and reports the new path and the ``rpt_ready`` paths at SS and FF on its own global route before detailed routing.
      - the ECO stage's timing report and sign-off's slack check on both ECO revisions
-     - passes: the new path has +87.0 ps at SS on revision B's estimates, and the worst ``rpt_`` input path +70.4 ps after routing (*Top, release 1.1 ECO*)
+     - passed at commit f32e17b: the new path had +87.0 ps at SS on revision B's estimates, and the worst ``rpt_`` input path +70.4 ps after routing (*Top, release 1.1 ECO*)
    * - E4
      - A fallback that adds cells, where the spares cannot make the logic, would have to remove fillers and decaps to make room. A metal-only check that compares whole layers would then fail on every such cell without saying which differences were meant.
      - minor

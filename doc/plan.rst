@@ -453,7 +453,7 @@ The top's route is timed on the real path with the partitions' timing models, an
 Test
 ----
 
-Scan shift runs at 100 MHz. In the shift mode ``scan_en`` is timed as an input with the 2.5 ns shift budget at every scan flop's SE pin and every clock gate's test enable, setup at SS and hold at FF, and ``scan_mode`` is held at 1. The tester keeps both reset pins released during shift and the turns of ``scan_en``, so the synchronizers' test bypass holds the internal resets released in that mode. Each partition has two chains and the top has one chain per clock domain, twelve in all. The scan ports are declared in the RTL with their outputs tied low, and the flops are swapped to scan flops and stitched by location after global placement. No chain ends on a synchronizer's first stage. The port numbering of the chains is given in *Interface*, section Test. The floorplan check traced two chains of 3,414 and 3,413 flops in the placed tile (*Tile, second placement*) and two of 1,375 and 1,374 in the placed reporter (*Reporter, fourth placement*). No pattern has been shifted through a chain in simulation yet.
+Scan shift runs at 100 MHz. In the shift mode ``scan_en`` is timed as an input with the 2.5 ns shift budget at every scan flop's SE pin and every clock gate's test enable, setup at SS and hold at FF, and ``scan_mode`` is held at 1. The tester keeps both reset pins released during shift and the turns of ``scan_en``, so the synchronizers' test bypass holds the internal resets released in that mode. Each partition has two chains and the top has one chain per clock domain, twelve in all. The scan ports are declared in the RTL with their outputs tied low, and the flops are swapped to scan flops and stitched by location after global placement. No chain ends on a synchronizer's first stage. The port numbering of the chains is given in *Interface*, section Test. The floorplan check traced two chains of 3,414 and 3,413 flops in the placed tile (*Tile, second placement*) and two of 1,375 and 1,374 in the placed reporter (*Reporter, fourth placement*). The scan shift simulation shifts a pattern through every chain of each level (*Project checks*).
 
 The function is verified by a self-checking testbench on ``rsm_top``, written from *Interface* and checked against a reference model. Its runs, the sign-off runs made so far and the checks still planned are described in *Verification*, and the review findings that each covers in *Design review*.
 

@@ -1,3 +1,7 @@
+# the metal-only form of STATUS bit 2 on release 1.0, kept as a record: it runs
+# at commit f32e17b with eco/eco1.mk (Design plan, Spare cells), and neither make
+# signoff nor CI runs it
+
 include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design = "designs/rsm_top_eco1.json"
 patience = 3
