@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work started, with only the requirements and the plan as input. Concrete cases were worked through it step by step (normal traffic, limits, errors and mode changes, and the area, timing, routing and power budgets), and only faults that a case could show were kept. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. No requirement was eased.
 
-Testbench runs are named by their plusargs (``test=dedup``), and sign-off runs by check and level. The status gives the result of the covering run. All twelve testbench runs pass on the RTL and testbench of commit 0573ed2, and the runs, their figures and the checks not yet run are described in *Verification*. A row whose covering run has not been made stays planned.
+Testbench runs are named by their plusargs (``test=dedup``), and sign-off runs by check and level. The status gives the result of the covering run. All twelve testbench runs pass on the RTL and testbench of commit 8bec8e6 in sign-off's bench check of ``rsm_top``, run alone, and the runs, their figures and the checks not yet run are described in *Verification*. A row whose covering run has not been made stays planned.
 
 First review
 ------------
@@ -187,7 +187,7 @@ The plan to give ``STATUS`` bit 2 the meaning ``REPORT_STALL`` in the metal laye
      - moderate
      - The interface defines the bit over the read's window, from the ``cfg_clk`` edge that accepts the address to the one at which ``axil_rvalid`` rises: 1 when a word is offered and not taken in every core cycle of the window, 0 when in none, and either value otherwise (*Interface*, section STATUS bit 2).
      - ``test=status_stall``, which classifies every read by what the ports did over its window
-     - passes on the patched RTL and on both ECO revisions' netlists; fails on release 1.0 and on six of eight hand-made faults of the bit; the two that sample it one and four cycles late pass, as the interface allows
+     - passes on the RTL of commit 8bec8e6 in sign-off's bench check of ``rsm_top``, and passed on both metal-only revisions' netlists at commit f32e17b; fails on release 1.0 and on six of eight hand-made faults of the bit; the two that sample it one and four cycles late pass, as the interface allows
    * - E2
      - The block registers share the band's middle region with the register master, whose ``reg_idle_out[1]`` to ``tile_idle[1]`` paths hold +1.0 ps at FF (+0.9 ps on revision B). Earlier ECO runs lost 1.9 ps there when only the clocks' root nets were routed again, and a new wire on the track beside a clock wire adds to that clock's load.
      - serious
@@ -233,4 +233,4 @@ Two faults of release 1.0 were found in its RTL and constraints after its sign-o
      - serious
      - The shift mode leaves ``scan_en`` free with the 2.5 ns shift budget against each clock that it reaches, and the top holds ``scan_mode`` and the reset pins at 1 there. The hand-off timing models carry its arcs.
      - sign-off's slack check in the shift mode at every level, flat timing in the shift mode, ``make check-clocked-BLOCK``
-     - to be run in the seventh whole run
+     - passes at the partitions' sign-off (worst shift setup at SS is ``scan_en`` to a clock gate, +6.88 ns tile, +6.90 ns reporter), in flat timing (+5,273.2 ps setup at SS, +206.3 ps hold at FF over every SE pin and clock gate) and in ``make check-clocked-BLOCK`` at every level; the top revisions' sign-off had not ended (*Seventh whole sign-off run*)

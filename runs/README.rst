@@ -710,6 +710,16 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run6.rst <signoff_run6.rst>`_
+   * - whole run 7
+     - all three levels
+     - seventh whole sign-off run, the reset mend, scan_en timed in shift and STATUS bit 2 in the RTL (``make signoff`` from a clean checkout of 8bec8e6, brought forward to 9453ea1 and started again once): every level built, the partitions SIGNOFF PASS, every project check and both revisions' hand-off views passed; the two top sign-offs had not ended when the record was committed
+     - 0 (+7.2 top in flat timing, sign-off not ended)
+     - 0
+     - +8.1 top in flat timing
+     - 3,544 (top, global routing)
+     - 0
+     - --
+     - `signoff_run7.rst <signoff_run7.rst>`_
    * - status ECO 1
      - ``rsm_top``, ``eco1`` and ``revb_eco1``
      - release 1.1's ``STATUS`` bit 2 in metal on the sixth run's final databases of both revisions: 4 spares connected, 0 cells added, moved or resized, 10 nets routed; SIGNOFF PASS on both (30 checks each)

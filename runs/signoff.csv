@@ -11,13 +11,13 @@ rsm_reporter,cell_area_um2,2768.89
 rsm_reporter,core_area_um2,10109.2
 rsm_reporter,die_area_um2,10361.7
 rsm_reporter,excepted_endpoints,0
-rsm_reporter,exceptions,2
+rsm_reporter,exceptions,1
 rsm_reporter,hold_slack_ns,0.012556
 rsm_reporter,period_ns,1.25
 rsm_reporter,power_mw,27.0709
 rsm_reporter,setup_slack_ns,0.229812
 rsm_reporter,synth_cells,18088
-rsm_reporter,timed_endpoints,14062
+rsm_reporter,timed_endpoints,16835
 rsm_reporter,wire_length_um,117436
 rsm_tile,bench_cycles,44919
 rsm_tile,bench_scan_mbps,3200
@@ -31,13 +31,13 @@ rsm_tile,cell_area_um2,6125.6
 rsm_tile,core_area_um2,25490.4
 rsm_tile,die_area_um2,25891.5
 rsm_tile,excepted_endpoints,0
-rsm_tile,exceptions,2
+rsm_tile,exceptions,1
 rsm_tile,hold_slack_ns,0.008054
 rsm_tile,period_ns,1.25
-rsm_tile,power_mw,39.3026
+rsm_tile,power_mw,39.3032
 rsm_tile,setup_slack_ns,0.170208
 rsm_tile,synth_cells,39419
-rsm_tile,timed_endpoints,29186
+rsm_tile,timed_endpoints,36015
 rsm_tile,wire_length_um,308235
 rsm_top,bench_cycles,44919
 rsm_top,bench_scan_mbps,3200
