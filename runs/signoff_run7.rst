@@ -3,7 +3,7 @@ Seventh whole sign-off run
 
 .. image:: signoff_run7.png
 
-The run of the design with the core reset's assertion taken by one flop in each domain, ``scan_en`` timed in the shift mode and ``STATUS`` bit 2 in the RTL. Every level was built again from its sources, and every level of both revisions signed off.
+The run of the design with the core reset's assertion taken by one flop in each domain, ``scan_en`` timed in the shift mode and ``STATUS`` bit 2 in the RTL. Every level was built again from its sources. The partitions signed off; the sign-off of the two top revisions had not ended when this record was committed.
 
 How it ran
 ----------
