@@ -156,20 +156,26 @@ if {$mode eq "flow"} {
 # clock crossings
 # every crossing between the two clocks goes through a two-flop synchronizer or is a
 # bus held stable while its request crosses, so the bound only limits skew between
-# bits and hold between the asynchronous clocks has no meaning
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# bits and hold between the asynchronous clocks has no meaning. In func and the
+# flow's mode the bounds start at the clocks. In shift they start at each clock's
+# registers: scan_en is one tester pin with the shift budget against both clocks,
+# and a bound from the clock would hold its arrival against one clock at the
+# other clock's scan flops and clock gates to 1,250 ps from the pin with the
+# input delay counted, while a false path would leave it unbounded. That arrival
+# is timed for setup instead, with the budget, and its hold at every register is
+# timed against the register's own clock
+if {$mode eq "shift"} {
+  set cfg_launch [all_registers -clock cfg_clk]
+  set core_launch [all_registers -clock core_clk]
+} else {
+  set cfg_launch [get_clocks cfg_clk]
+  set core_launch [get_clocks core_clk]
+}
+set_max_delay 1250 -ignore_clock_latency -from $cfg_launch -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # same reason in the direction back to the configuration side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 1250 -ignore_clock_latency -from $core_launch -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# In shift, scan_en is one tester pin timed against each clock whose registers
-# it reaches, with the shift budget on each. Its arrival against one clock at
-# the other clock's registers is that same pin, not a crossing, and is timed
-# there by the arrival against their own clock
-if {$mode eq "shift"} {
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-  set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-}
 
 # resets
 # both resets assert asynchronously and are released through their own synchronizers,
