@@ -105,11 +105,9 @@ scheme = "qualified"
 from = ["u_register_master.response_data", "u_register_master.response_error"]
 reason = "held by the register master while the acknowledge is high, and taken by the configuration block only on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes every reset straight from its pin in test, so the synchronizers are bypassed by design"
+# The shift mode holds both reset pins at 1 by case analysis (the tester keeps
+# them released through shift), so no reset crosses there and the shift mode
+# has no reset entry: one that names them matches no crossing and fails.
 
 # scan data has no functional budget in the specification; in func it is held to
 # the record budget, which the SDC sets
