@@ -137,12 +137,17 @@ ECO_CLOCK_TRIM =
 # Every other net keeps its wires, so the margin only covers the timer's
 # differences from sign-off's extraction.
 ECO_FINAL_SLEW_MARGIN = 2
+# a buffer of the slew ECO takes at most this many loads, spread over at most
+# this many um
+ECO_SLEW_GROUP_LOADS = 12
+ECO_SLEW_GROUP_UM = 30
 %-eco-slew:
 	ECO_SLEW_SLOW_LIB_FILES=$(call orfs_variable,$*,SLOW_LIB_FILES) \
 	ECO_SLEW_FAST_LIB_FILES=$(call orfs_variable,$*,FAST_LIB_FILES) \
 	ECO_SLEW_TYPICAL_LIB_FILES=$(call orfs_variable,$*,TYPICAL_LIB_FILES) \
 	DESIGN_ODB=$(CURDIR)/$(call results,$*)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(call results,$*)/6_final.spef \
 	DESIGN_SDC=$(CURDIR)/constraints/$*.sdc ECO_FINAL_SLEW_MARGIN=$(ECO_FINAL_SLEW_MARGIN) \
+	ECO_SLEW_GROUP_LOADS=$(ECO_SLEW_GROUP_LOADS) ECO_SLEW_GROUP_UM=$(ECO_SLEW_GROUP_UM) \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=6_3_eco_slew
 	test $(call results,$*)/6_final.spef -nt $(call results,$*)/6_final.odb || \
 	DESIGN_ODB=$(call results,$*)/6_final.odb NETLIST=$(call results,$*)/6_3_eco_slew.v \

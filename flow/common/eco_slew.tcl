@@ -14,7 +14,10 @@
 #   middle of those loads takes them over (a repeater at the middle of a
 #   wire quarters each part's product of resistance and capacitance);
 # - otherwise the driver goes to its stronger twin (eco_cells.tcl), or, with
-#   none, the loads get a buffer as above.
+#   none or with a partition's pin as the driver, the loads get buffers as
+#   above.
+# Loads that are many or spread out go to groups, each with a buffer of its
+# own (ECO_SLEW_GROUP_LOADS, ECO_SLEW_GROUP_UM).
 # Only the new and changed cells are legalised, and only the nets on their
 # pins lose their wires and get new global routes; every other wire stays as
 # it is, and the detailed router, in this session, routes the nets that have
@@ -23,7 +26,7 @@
 # this session does not extract: the stage's make target writes the SPEF in
 # a session of its own and times the result there.
 set corners {slow typical fast}
-foreach variable {ECO_FINAL_SLEW_MARGIN FILL_CELLS DETAIL_PLACEMENT_ARGS REPORTS_DIR} {
+foreach variable {ECO_FINAL_SLEW_MARGIN ECO_SLEW_GROUP_LOADS ECO_SLEW_GROUP_UM FILL_CELLS DETAIL_PLACEMENT_ARGS REPORTS_DIR} {
   if {![info exists ::env($variable)]} {
     puts "eco_slew: FAIL, $variable is not set"
     exit 1
@@ -104,6 +107,29 @@ proc db_iterm {pin} {
   return [$inst findITerm [get_property $pin lib_pin_name]]
 }
 
+# a load pin with the middle of its shape, in database units
+proc load_point {pin} {
+  set box [[db_iterm $pin] getBBox]
+  return [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# points split at the median of the wider side of their box until each group
+# has at most ECO_SLEW_GROUP_LOADS points and spans at most ECO_SLEW_GROUP_UM
+proc load_groups {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $points] <= 1 ||
+      ([llength $points] <= $::env(ECO_SLEW_GROUP_LOADS) && $span <= $::env(ECO_SLEW_GROUP_UM))} {
+    return [list $points]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
 remove_fillers
 set touched {}
 set new_nets {}
@@ -121,10 +147,9 @@ dict for {net_name names} $by_net {
     continue
   }
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[[$driver_inst getMaster] isBlock]} {
-    utl::warn FLW 1013 "$net_name: driven by the partition [$driver_inst getName], left as it is"
-    continue
-  }
+  # a partition's pin has no stronger twin, so its loads get buffers; the
+  # eighth whole run left tile_rdata[112] from u_tile3 at 0.368 ns at SS
+  set from_partition [[$driver_inst getMaster] isBlock]
   # the loads within the margin: cells' input pins and output ports; only
   # the cells' pins can go to a buffer
   set load_slew 0
@@ -140,7 +165,7 @@ dict for {net_name names} $by_net {
   }
   set driver_slew [get_property $driver slew_max]
   set stronger ""
-  if {$driver_slew >= 0.5 * $load_slew || [llength $loads] == 0} {
+  if {!$from_partition && ($driver_slew >= 0.5 * $load_slew || [llength $loads] == 0)} {
     set stronger [stronger_master [[$driver_inst getMaster] getName]]
   }
   if {$stronger ne ""} {
@@ -155,37 +180,44 @@ dict for {net_name names} $by_net {
     utl::warn FLW 1015 "$net_name: no stronger driver and no load within the margin, left as it is"
     continue
   }
-  # a buffer halfway between the driver and the middle of the loads within
-  # the margin takes those loads over
-  set x 0
-  set y 0
-  foreach load $loads {
-    set box [[db_iterm $load] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set box [[db_iterm $driver] getBBox]
-  set x [expr {($x / [llength $loads] + ([$box xMin] + [$box xMax]) / 2) / 2}]
-  set y [expr {($y / [llength $loads] + ([$box yMin] + [$box yMax]) / 2) / 2}]
-  set name eco_slew_buf_$buffers
+  # the loads within the margin go to groups of at most ECO_SLEW_GROUP_LOADS
+  # loads spanning at most ECO_SLEW_GROUP_UM, split at the median along the
+  # wider side of their box; each group gets a buffer halfway between the
+  # driver and the middle of its loads. One buffer for all of them left
+  # eco_slew_buf_1 of the eighth whole run with 38 scan-enable pins spread
+  # over the record input, at 0.427 ns at SS.
+  set driver_box [[db_iterm $driver] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
   set net [sta::sta_to_db_net [get_nets $net_name]]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set out [odb::dbNet_create $block eco_slew_net_$buffers]
-  $out setSigType [$net getSigType]
-  foreach load $loads {
-    set iterm [db_iterm $load]
-    $iterm disconnect
-    $iterm connect $out
+  foreach group [load_groups [lmap load $loads {load_point $load}]] {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 1]
+      incr y [lindex $point 2]
+    }
+    set x [expr {($x / [llength $group] + $driver_x) / 2}]
+    set y [expr {($y / [llength $group] + $driver_y) / 2}]
+    set name eco_slew_buf_$buffers
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set out [odb::dbNet_create $block eco_slew_net_$buffers]
+    $out setSigType [$net getSigType]
+    foreach point $group {
+      set iterm [db_iterm [lindex $point 0]]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 1016 [format "%s: %s takes %d loads at (%.1f, %.1f) um (driver %.0f ps, loads up to %.0f ps)" \
+      $net_name $name [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $driver_slew $load_slew]
+    lappend touched $buffer
+    lappend new_nets $out
+    incr buffers
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 1016 [format "%s: %s takes %d loads at (%.1f, %.1f) um (driver %.0f ps, loads up to %.0f ps)" \
-    $net_name $name [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $driver_slew $load_slew]
-  lappend touched $buffer
-  lappend new_nets $out
-  incr buffers
 }
 utl::info FLW 1017 "$upsized drivers made stronger, $buffers buffers added"
 if {[llength $touched] == 0} {
