@@ -720,6 +720,16 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run7.rst <signoff_run7.rst>`_
+   * - whole run 8
+     - all three levels
+     - eighth whole sign-off run (``make signoff`` from a clean checkout of 75ce9be on a new machine, the top's shift-mode SDC of 73ac4c2 put in during the top's repair): the layouts of the seventh run again, the partitions SIGNOFF PASS, both top revisions SIGNOFF FAIL on 48 pins over the slew limit (and a crossing entry, and at the base a partition verdict read mid-write); then a grouped slew ECO (75fbd12) on the base, whose sign-off failed on 9 slew pins alone, and on which revision B's stage stopped on a routing marker
+     - 0 (+7.2 top; +11.4 after the second slew ECO)
+     - 0
+     - +14.4 top (FF)
+     - 3,544 (top, global routing)
+     - 0
+     - --
+     - `signoff_run8.rst <signoff_run8.rst>`_
    * - status ECO 1
      - ``rsm_top``, ``eco1`` and ``revb_eco1``
      - release 1.1's ``STATUS`` bit 2 in metal on the sixth run's final databases of both revisions: 4 spares connected, 0 cells added, moved or resized, 10 nets routed; SIGNOFF PASS on both (30 checks each)
