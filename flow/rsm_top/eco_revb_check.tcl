@@ -16,7 +16,8 @@
 # (RESULTS_DIR/5_2_eco_revb_extra.txt), with its guides and without its
 # wire, in the next round of the routing session, where the router sees both
 # as its own. A clock net is never put on the list, since revision B changes
-# no clock: a marker with one stops the stage. The last line of
+# no clock: a marker with one becomes a routing blockage of the next round
+# (RESULTS_DIR/5_2_eco_revb_blocks.txt). The last line of
 # RESULTS_DIR/5_2_eco_revb_check.txt is "again" when the list grew, else
 # "done". Markers that name a routed net and no held signal net are counted
 # and left to sign-off's routing check, which judges the whole database.
@@ -165,10 +166,21 @@ foreach marker $markers {
     incr other
     continue
   }
-  foreach net $held {
-    if {[eco_revb_clock_net $net]} {
-      utl::error FLW 1064 "marker between a routed net and the clock net [$net getName], which revision B may not change: $text"
+  # A marker with a clock net becomes a routing blockage of the next round
+  # whatever ECO_ROUTE_MARKER_BLOCKS says, and the clock net keeps its wire:
+  # revision B changes no clock. Before this, the stage stopped on one
+  # (FLW-1064): an end-of-line spacing marker on M4 between rpt_data[1] and
+  # the clock root net clknet_0_clknet_clkroot_registers, on the base after
+  # the grouped slew ECO (runs/signoff_run9.rst).
+  set clocks [lmap net $held {expr {[eco_revb_clock_net $net] ? [$net getName] : [continue]}}]
+  if {[llength $clocks] > 0} {
+    set box [dict get $marker box]
+    if {[lsearch -exact $blocks $box] < 0} {
+      lappend blocks $box
+      incr new_blocks
     }
+    utl::info FLW 1064 "round $round: $text; the clock net [join $clocks {, }] keeps its wire, blocked for the next round"
+    continue
   }
   if {[llength $held] == 0} {
     incr left
@@ -191,7 +203,7 @@ foreach marker $markers {
   }
   utl::info FLW 1066 "round $round: $text; held net [join [lmap net $held {$net getName}] {, }] to route again"
 }
-if {$blocking} {
+if {$blocking || $new_blocks > 0} {
   set channel [open $blocks_file w]
   foreach box $blocks {
     puts $channel $box
@@ -208,7 +220,7 @@ close $channel
 
 set verdict [expr {[llength $added] > 0 || $new_blocks > 0 ? "again" : "done"}]
 utl::info FLW 1067 "round $round: [llength $markers] markers in the routed nets' area, [expr {[llength $markers] - $other - $left}] with a held net, $left left to sign-off, $other not on a routed net; [llength $added] held nets added, [llength $extras] to route again; $verdict"
-if {$blocking} {
+if {$blocking || $new_blocks > 0} {
   utl::info FLW 1128 "round $round: $new_blocks blockages added, [llength $blocks] for the next round"
 }
 set channel [open $::env(RESULTS_DIR)/5_2_eco_revb_check.txt a]
