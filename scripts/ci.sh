@@ -45,6 +45,7 @@ start synthesis make -j2 ci-synth-reporter ci-synth-top
 start tile_place make ci-tile NUM_CORES=6
 finish synthesis
 start held_wires make check-held-wires
+start slew_log make check-slew-bad
 start config_split bash -c "make check-config-split && make check-config-split-bad"
 start core_reset_sweep bash -c "make check-core-reset-sweep && make check-core-reset-sweep-bad"
 start clocked_reporter bash -c "make check-clocked-rsm_reporter CLOCKED_NETLIST=\$(make -s print-reporter-synth) && make check-clocked-bad"
@@ -60,6 +61,7 @@ finish early_tile
 finish early_reporter
 finish early_top
 finish held_wires
+finish slew_log
 finish config_split
 finish core_reset_sweep
 finish clocked_reporter

@@ -30,7 +30,7 @@ $(RSM_MEANS)/rsm_reporter_%.mean: $(RSM_REPORTER_FINAL)/6_final.odb flow/rsm_top
 	$(call register_mean,rsm_reporter,$*,$(RSM_REPORTER_FINAL))
 means-top: $(RSM_MEAN_FILES)
 
-.PHONY: means-top abstracts-top place-top cts-top grt-top route-top final-top repair-top early-top check-revb-top clock-balance-top
+.PHONY: means-top abstracts-top place-top cts-top grt-top route-top final-top repair-top early-top check-revb-top clock-balance-top check-slew-top check-slew-bad
 
 $(BUILD)/rsm_tile/views/rsm_tile.lef:
 	$(MAKE) rsm_tile-views
@@ -102,13 +102,40 @@ RSM_TOP_REPAIRED = $(BUILD)/rsm_top/results/asap7/rsm_top/$(REPAIRED)
 # made the signed-off database of the third whole run: the repair ECO and its
 # threshold-voltage ECO at 14 threads, the slew ECO at 12 (runs/signoff_run3.rst).
 # The machine needs 14 cores for them.
+# The slew ECO reads its pins before it routes, and its own routing can put
+# new pins over: the grouped slew ECO of 75fbd12 left 9 pins over at SS on
+# the eighth run's repaired base, on a scan-enable net whose wires it routed
+# again around an upsized flop and on the loads of an SDFHx1 flop whose
+# inverter it upsized. So the slew ECO runs again on its own result, until
+# a pass finds nothing to mend (FLW-1011) or ECO_SLEW_PASSES passes in all
+# have run, and the stage then fails unless the last threshold-voltage ECO
+# leaves no pin over the limit at any corner (scripts/check_eco_slew.py).
+# A pass that finds nothing reads the database and leaves it as it is.
 REPAIR_THREADS = 14
 SLEW_THREADS = 12
+ECO_SLEW_PASSES = 4
+RSM_TOP_REPAIRED_LOGS = $(BUILD)/rsm_top/logs/asap7/rsm_top/$(REPAIRED)
 repair-top: final-top
 	test $(RSM_TOP_REPAIRED)/6_final.gds -nt $(RSM_TOP_RESULTS)/6_final.odb || \
 	{ $(MAKE) rsm_top-eco-repair VARIANT=$(REPAIRED) FROM=base NUM_CORES=$(REPAIR_THREADS) && \
 	  $(MAKE) rsm_top-eco-vt VARIANT=$(REPAIRED) NUM_CORES=$(REPAIR_THREADS) && \
 	  $(MAKE) rsm_top-eco-slew VARIANT=$(REPAIRED) NUM_CORES=$(SLEW_THREADS); }
+	for pass in $(shell seq 2 $(ECO_SLEW_PASSES)); do \
+	  grep -q "FLW-1011" $(RSM_TOP_REPAIRED_LOGS)/6_3_eco_slew.log && break; \
+	  cp -p $(RSM_TOP_REPAIRED_LOGS)/6_3_eco_slew.log $(RSM_TOP_REPAIRED_LOGS)/6_3_eco_slew_pass$$((pass - 1)).log; \
+	  echo "slew ECO pass $$pass"; \
+	  $(MAKE) rsm_top-eco-slew VARIANT=$(REPAIRED) NUM_CORES=$(SLEW_THREADS) || exit 1; \
+	done
+	$(MAKE) check-slew-top
+
+# pins over the slew limit after the top's repair (see repair-top)
+check-slew-top:
+	python3 scripts/check_eco_slew.py $(RSM_TOP_REPAIRED_LOGS)/6_2_eco_vt.log
+
+# the same check must fail on a log with pins over
+check-slew-bad:
+	status=0; python3 scripts/check_eco_slew.py tests/cases/eco_vt_slew_over.log || status=$$?; test $$status -eq 1
+	@echo "check-slew-bad: PASS, the check failed on a log with 9 pins over"
 
 early-top: place-top
 	signoff run signoff/rsm_top.toml --early $(RSM_TOP_PLACED)
