@@ -134,6 +134,7 @@ remove_fillers
 set touched {}
 set new_nets {}
 set buffers 0
+set index 0
 set upsized 0
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 if {$buffer_master eq "NULL"} {
@@ -199,9 +200,18 @@ dict for {net_name names} $by_net {
     }
     set x [expr {($x / [llength $group] + $driver_x) / 2}]
     set y [expr {($y / [llength $group] + $driver_y) / 2}]
-    set name eco_slew_buf_$buffers
+    # names free in the database: a later pass of this stage finds the
+    # earlier passes' buffers and nets there
+    while {[$block findInst eco_slew_buf_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_slew_buf_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set out [odb::dbNet_create $block eco_slew_net_$buffers]
+    set out [odb::dbNet_create $block eco_slew_net_$index]
+    if {$buffer eq "NULL" || $out eq "NULL"} {
+      utl::error FLW 1027 "$name or eco_slew_net_$index could not be created"
+    }
+    incr index
     $out setSigType [$net getSigType]
     foreach point $group {
       set iterm [db_iterm [lindex $point 0]]
