@@ -233,4 +233,4 @@ Two faults of release 1.0 were found in its RTL and constraints after its sign-o
      - serious
      - The shift mode leaves ``scan_en`` free with the 2.5 ns shift budget against each clock that it reaches, and the top holds ``scan_mode`` and the reset pins at 1 there and starts its crossing bounds at each clock's registers, so that ``scan_en``'s arrival against one clock at the other clock's registers is timed for setup. The hand-off timing models carry its arcs.
      - sign-off's slack check in the shift mode at every level, flat timing in the shift mode, ``make check-clocked-BLOCK``
-     - passes at the partitions' sign-off (worst shift setup at SS is ``scan_en`` to a clock gate, +6.88 ns tile, +6.90 ns reporter), at the top's sign-off in the shift mode (slack, constrained and exceptions, with the crossing bounds from each clock's registers), in flat timing (+5,273.2 ps setup at SS, +206.3 ps hold at FF over every SE pin and clock gate) and in ``make check-clocked-BLOCK`` at every level; the top's sign-off as a whole fails on its slew limit, which is not this finding (*Eighth whole sign-off run*)
+     - passes at the partitions' sign-off (worst shift setup at SS is ``scan_en`` to a clock gate, +6.88 ns tile, +6.90 ns reporter), at the top's sign-off in the shift mode (slack, constrained and exceptions, with the crossing bounds from each clock's registers), in flat timing (+5,297.1 ps setup at SS, +206.6 ps hold at FF over every SE pin and clock gate) and in ``make check-clocked-BLOCK`` at every level; both top revisions give SIGNOFF PASS (*Ninth sign-off run*)

@@ -730,6 +730,16 @@ Each run that decided something has a record in this folder. Slack is at the slo
      - 0
      - --
      - `signoff_run8.rst <signoff_run8.rst>`_
+   * - run 9
+     - ``rsm_top`` and ``revb``
+     - the eighth run's folder continued at aed529f: the top's slew ECO run again on its own result (two more passes, 9 pins mended, then none within the margin), revision B in one routing round, both top sign-offs, every project check and both hand-off views; both top revisions SIGNOFF PASS (29 and 30 checks); the partitions' layouts and SIGNOFF PASS are the eighth run's
+     - 0 (+8.0 top and revision B)
+     - 0
+     - +12.6 top and revision B (FF)
+     - --
+     - 0
+     - --
+     - `signoff_run9.rst <signoff_run9.rst>`_
    * - status ECO 1
      - ``rsm_top``, ``eco1`` and ``revb_eco1``
      - release 1.1's ``STATUS`` bit 2 in metal on the sixth run's final databases of both revisions: 4 spares connected, 0 cells added, moved or resized, 10 nets routed; SIGNOFF PASS on both (30 checks each)

@@ -47,19 +47,19 @@ rsm_top,bench_scan_mbps_input_under_report_limit,3195
 rsm_top,bench_scan_mbps_over_report_limit,2557
 rsm_top,bench_scan_mbps_report_bound,1030
 rsm_top,bench_scan_mbps_under_report_limit,3200
-rsm_top,cell_area_um2,1459.31
+rsm_top,cell_area_um2,1450.02
 rsm_top,core_area_um2,174284
 rsm_top,die_area_um2,174289
-rsm_top,excepted_endpoints,388
+rsm_top,excepted_endpoints,2088
 rsm_top,exceptions,10
-rsm_top,hold_slack_ns,0.000955
+rsm_top,hold_slack_ns,0.012568
 rsm_top,max_delays_ns,1.25
 rsm_top,period_ns,1.25
-rsm_top,power_mw,188.014
-rsm_top,setup_slack_ns,0.043224
-rsm_top,synth_cells,6976
-rsm_top,timed_endpoints,8568
-rsm_top,wire_length_um,232860
+rsm_top,power_mw,188.015
+rsm_top,setup_slack_ns,0.008024
+rsm_top,synth_cells,6979
+rsm_top,timed_endpoints,10284
+rsm_top,wire_length_um,232732
 rsm_top_eco1,bench_cycles,44919
 rsm_top_eco1,bench_scan_mbps,3200
 rsm_top_eco1,bench_scan_mbps_input_mix,3203
@@ -90,20 +90,20 @@ rsm_top_revb,bench_scan_mbps_input_under_report_limit,3195
 rsm_top_revb,bench_scan_mbps_over_report_limit,2557
 rsm_top_revb,bench_scan_mbps_report_bound,1030
 rsm_top_revb,bench_scan_mbps_under_report_limit,3200
-rsm_top_revb,cell_area_um2,1459.31
+rsm_top_revb,cell_area_um2,1450.02
 rsm_top_revb,core_area_um2,174284
 rsm_top_revb,die_area_um2,174289
 rsm_top_revb,eco_cells_pct,0
-rsm_top_revb,excepted_endpoints,388
+rsm_top_revb,excepted_endpoints,2088
 rsm_top_revb,exceptions,10
-rsm_top_revb,hold_slack_ns,0.000855
+rsm_top_revb,hold_slack_ns,0.012568
 rsm_top_revb,max_delays_ns,1.25
 rsm_top_revb,period_ns,1.25
-rsm_top_revb,power_mw,188.02
-rsm_top_revb,setup_slack_ns,0.020986
-rsm_top_revb,synth_cells,6976
-rsm_top_revb,timed_endpoints,8568
-rsm_top_revb,wire_length_um,232866
+rsm_top_revb,power_mw,188.021
+rsm_top_revb,setup_slack_ns,0.008026
+rsm_top_revb,synth_cells,6979
+rsm_top_revb,timed_endpoints,10284
+rsm_top_revb,wire_length_um,232723
 rsm_top_revb_eco1,bench_cycles,44919
 rsm_top_revb_eco1,bench_scan_mbps,3200
 rsm_top_revb_eco1,bench_scan_mbps_input_mix,3203
