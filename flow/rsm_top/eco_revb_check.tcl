@@ -130,6 +130,15 @@ if {[file exists $blocks_file]} {
   close $channel
 }
 set new_blocks 0
+# a marker's box on the list of blockages, once, counting the new ones
+proc eco_revb_block_marker {marker blocks_name count_name} {
+  upvar 1 $blocks_name blocks $count_name count
+  set box [dict get $marker box]
+  if {[lsearch -exact $blocks $box] < 0} {
+    lappend blocks $box
+    incr count
+  }
+}
 
 set added {}
 set left 0
@@ -174,11 +183,7 @@ foreach marker $markers {
   # the grouped slew ECO (runs/signoff_run9.rst).
   set clocks [lmap net $held {expr {[eco_revb_clock_net $net] ? [$net getName] : [continue]}}]
   if {[llength $clocks] > 0} {
-    set box [dict get $marker box]
-    if {[lsearch -exact $blocks $box] < 0} {
-      lappend blocks $box
-      incr new_blocks
-    }
+    eco_revb_block_marker $marker blocks new_blocks
     utl::info FLW 1064 "round $round: $text; the clock net [join $clocks {, }] keeps its wire, blocked for the next round"
     continue
   }
@@ -188,11 +193,7 @@ foreach marker $markers {
     continue
   }
   if {$blocking} {
-    set box [dict get $marker box]
-    if {[lsearch -exact $blocks $box] < 0} {
-      lappend blocks $box
-      incr new_blocks
-    }
+    eco_revb_block_marker $marker blocks new_blocks
     utl::info FLW 1127 "round $round: $text; blocked for the next round"
     continue
   }
